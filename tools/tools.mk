@@ -11,3 +11,6 @@ ROUTE = $(ROUTER_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) f
 
 # equivalence of a level's netlist with its RTL; the script's options are the tool's own words
 PROVE = $(PYTHON) tools/equiv.py
+
+# messages of the router that the flow's gates take as notes
+export ROUTER_NOTES := tools/router_notes.tcl
