@@ -52,6 +52,7 @@ SLICE_RTL ?= $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/gf_pkg.sv) \
              $(filter-out rtl/slice/gf_pkg.sv,$(wildcard rtl/slice/*.sv))
 TOP_RTL ?= $(SLICE_RTL) $(wildcard rtl/top/*.sv)
 
+PYTHON_EXE ?= python3
 export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS SYNTH_DONT_USE FLOW_DONT_USE THREADS
 
 # Level settings, by the level's name. Make 4.4.1 crashes on pattern-specific variables
@@ -60,6 +61,7 @@ RTL_FILES_mds_slice = $(SLICE_RTL)
 RTL_FILES_mds_top = $(TOP_RTL)
 BLOCK_LEFS_mds_top = $(BUILD)/mds_slice/mds_slice.lef
 BLOCK_LIBS_mds_top = $(BUILD)/mds_slice/mds_slice_ss.lib
+FAST_BLOCK_LIBS_mds_top = $(BUILD)/mds_slice/mds_slice_ff.lib
 
 level_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SETTINGS=flow/settings/$(1).tcl \
             SDC_FILE=constraints/$(1)_func.sdc RTL_FILES="$(RTL_FILES_$(1))" \
@@ -127,30 +129,58 @@ $(BUILD)/%/3_route_check.rpt: $(BUILD)/%/3_place.odb flow/route_check.tcl $(STAG
 	$(call stage,route_check,$*)
 
 # Clock tree and routing, timed at the slow and fast corners
-.PHONY: cts-mds_slice route-mds_slice
-cts-mds_slice: $(BUILD)/mds_slice/4_cts.odb
-route-mds_slice: $(BUILD)/mds_slice/5_route.odb
+LEVELS := mds_slice mds_top
+.PHONY: $(foreach stage,cts route final gds,$(LEVELS:%=$(stage)-%))
+$(LEVELS:%=cts-%): cts-%: $(BUILD)/%/4_cts.odb
+$(LEVELS:%=route-%): route-%: $(BUILD)/%/5_route.odb
+$(LEVELS:%=final-%): final-%: $(BUILD)/%/6_final.odb
+$(LEVELS:%=gds-%): gds-%: $(BUILD)/%/6_final.gds
 
 CORNER_COMMON = flow/settings/%.tcl constraints/%_func.sdc flow/open_corners.tcl flow/gates.tcl FORCE
-corner_stage = $(call when_changed,FAST_LIBS="$(LIBS_ff)" $(call level_env,$(2)) STAGE_IN=$< STAGE_OUT=$@ \
+corner_stage = $(call when_changed,FAST_LIBS="$(LIBS_ff)" FAST_BLOCK_LIBS="$(FAST_BLOCK_LIBS_$(2))" $(call level_env,$(2)) STAGE_IN=$< STAGE_OUT=$@ \
     $(call ROUTE,$(1),$(BUILD)/$(2)/$(1).log))
 
-$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/cts.tcl $(CORNER_COMMON)
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/cts.tcl $$(FAST_BLOCK_LIBS_$$*) $(CORNER_COMMON)
 	$(call corner_stage,cts,$*)
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb flow/route.tcl $(CORNER_COMMON)
 	$(call corner_stage,route,$*)
 
-# Slice views for the top: abstract, and a timing model for each corner, each in a session of its own
+# Fill, and the final database, DEF and netlist
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb flow/final.tcl $(STAGE_COMMON)
+	$(call stage,final,$*)
+
+# GDS: the routed DEF with the cells' and blocks' layouts merged. The SRAMs have no layout in the kit.
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+BLOCK_GDS_mds_top = $(BUILD)/mds_slice/6_final.gds
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/gds.py $$(BLOCK_GDS_$$*) FORCE
+	$(call when_changed,$(PYTHON_EXE) flow/gds.py $(BUILD)/$*/6_final.def $@ --top $* --tech $(KLAYOUT_TECH) \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_$*) --gds $(CELL_GDS) $(BLOCK_GDS_$*) \
+	    --allow-empty 'fakeram7_*' 2>&1 | tee $(BUILD)/$*/gds.log)
+
+# Slice views for the top, from the routed slice: abstract, and a timing model for each corner,
+# each in a session of its own
 abstract-mds_slice: $(BUILD)/mds_slice/mds_slice.lef $(foreach corner,ss tt ff,$(BUILD)/mds_slice/mds_slice_$(corner).lib)
 
-$(BUILD)/mds_slice/mds_slice.lef: $(BUILD)/mds_slice/3_place.odb flow/abstract.tcl FORCE
+$(BUILD)/mds_slice/mds_slice.lef: $(BUILD)/mds_slice/6_final.odb flow/abstract.tcl FORCE
 	$(call stage,abstract,mds_slice)
 
-$(BUILD)/mds_slice/mds_slice_%.lib: $(BUILD)/mds_slice/3_place.odb flow/timing_model.tcl \
+$(BUILD)/mds_slice/mds_slice_%.lib: $(BUILD)/mds_slice/6_final.odb $(BUILD)/mds_slice/5_route.spef flow/timing_model.tcl \
                                     flow/settings/mds_slice.tcl constraints/mds_slice_func.sdc FORCE
-	$(call when_changed,CORNER=$* CORNER_LIBS="$(LIBS_$*)" $(call level_env,mds_slice) STAGE_IN=$< STAGE_OUT=$@ \
-	    $(call ROUTE,timing_model,$(BUILD)/mds_slice/timing_model_$*.log))
+	$(call when_changed,CORNER=$* CORNER_LIBS="$(LIBS_$*)" SPEF_FILE=$(BUILD)/mds_slice/5_route.spef \
+	    $(call level_env,mds_slice) STAGE_IN=$< STAGE_OUT=$@ $(call ROUTE,timing_model,$(BUILD)/mds_slice/timing_model_$*.log))
+
+$(BUILD)/mds_slice/5_route.spef: $(BUILD)/mds_slice/5_route.odb
+
+# Bump map: the supply feed points that the sign-off's drop analysis takes, committed as
+# signoff/mds_top.sources.toml and compared with this build by the sign-off
+.PHONY: bumps
+bumps: $(BUILD)/mds_top/sources.toml
+
+$(BUILD)/mds_top/sources.toml: $(BUILD)/mds_top/2_5_grid.odb flow/bumps.py flow/geometry.py flow/settings/mds_top.tcl FORCE
+	$(call when_changed,$(call level_env,mds_top) $(OPENROAD_PYTHON) flow/bumps.py $@)
 
 # Floorplan and scan targets of the placed design
 check-floorplan-mds_slice check-floorplan-mds_top: check-floorplan-%: $(BUILD)/%/3_place.odb
@@ -169,10 +199,51 @@ $(BUILD)/mds_slice/equiv.pass: $(BUILD)/mds_slice/3_place.odb tools/equiv.py too
 	    --stages synth_stages --clock clk_core --hold scan_en=0 --remove scan_out --tie 'SDF*:SI' --threads $(THREADS) \
 	    --result $@ $(RTL_FILES_mds_slice))
 
+# Own checks of the final layouts, which the sign-off command does not make
+.PHONY: checks flat-timing $(LEVELS:%=check-final-%)
+checks: flat-timing $(LEVELS:%=check-final-%)
+
+# Flat timing of the top with the slices' netlists and parasitics, one corner a session
+flat-timing: $(BUILD)/flat/ss.pass $(BUILD)/flat/ff.pass
+
+$(BUILD)/flat/%.pass: $(BUILD)/mds_top/6_final.odb $(BUILD)/mds_slice/6_final.odb flow/flat_timing.tcl constraints/mds_top_func.sdc
+	@mkdir -p $(@D) && rm -f $@
+	CORNER=$* CORNER_LIBS="$(LIBS_$*)" TOP_NETLIST=$(BUILD)/mds_top/6_final.v SLICE_NETLIST=$(BUILD)/mds_slice/6_final.v \
+	    TOP_SPEF=$(BUILD)/mds_top/5_route.spef SLICE_SPEF=$(BUILD)/mds_slice/5_route.spef \
+	    SDC_FILE=constraints/mds_top_func.sdc REPORT=$(BUILD)/flat/$*.rpt $(call ROUTE,flat_timing,$(BUILD)/flat/$*.log)
+	touch $@
+
+# Floorplan, scan and threshold targets of each final layout
+$(LEVELS:%=check-final-%): check-final-%: $(BUILD)/%/6_final.odb
+	CHECK_DEF=$(BUILD)/$*/6_final.def $(call level_env,$*) $(OPENROAD_PYTHON) flow/check_floorplan.py
+
+# Hand-off views: the top's GDS with its slices, the UPF, the slice's abstract and timing models,
+# and each level's netlist, parasitics and constraints
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(BUILD)/mds_top/6_final.gds abstract-mds_slice
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/mds_top $(HANDOFF)/mds_slice
+	cp $(BUILD)/mds_top/6_final.gds $(HANDOFF)/mds_top/mds_top.gds
+	cp $(BUILD)/mds_top/6_final.v $(HANDOFF)/mds_top/mds_top.v
+	cp $(BUILD)/mds_top/5_route.spef $(HANDOFF)/mds_top/mds_top.spef
+	cp upf/mds_top.upf constraints/mds_top_*.sdc $(HANDOFF)/mds_top/
+	cp $(BUILD)/mds_slice/6_final.gds $(HANDOFF)/mds_slice/mds_slice.gds
+	cp $(BUILD)/mds_slice/6_final.v $(HANDOFF)/mds_slice/mds_slice.v
+	cp $(BUILD)/mds_slice/5_route.spef $(HANDOFF)/mds_slice/mds_slice.spef
+	cp $(BUILD)/mds_slice/mds_slice.lef $(BUILD)/mds_slice/mds_slice_*.lib constraints/mds_slice_*.sdc $(HANDOFF)/mds_slice/
+	@echo "hand-off views in $(HANDOFF)"
+
+# Sign-off: every level from this checkout to GDS, the sign-off command on each, then the own checks
+.PHONY: signoff
+signoff: handoff bumps
+	$(SIGNOFF) run signoff/mds_slice.toml
+	$(SIGNOFF) run signoff/mds_top.toml
+	$(MAKE) --no-print-directory checks
+
 # Continuous integration: make -k -j ci, then make ci-summary.
 # Each step logs to build/ci/STEP.log, prints its progress lines and keeps its verdict for the summary.
 CI := $(BUILD)/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_STEPS := model units slice_smoke top_smoke top_function slice_function slice_flow slice_equiv slice_early top_early slice_floorplan
 CI_ALLOW_NA ?=
 CI_PROGRESS := : building$$|^(gate |equiv: |PASS|FAIL|ERROR|N/A|SIGNOFF|not passed|every check)|[0-9]+ (passed|failed)

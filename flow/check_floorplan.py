@@ -30,6 +30,7 @@ TOP_SIDES = {
     "south": ["mem*"],
     "west": ["csr_*", "clk_csr", "scan_*", "test_mode", "rst_*"],
 }
+SLVT_SHARE = 0.35
 TOLERANCE = 0.01
 
 failures = []
@@ -275,6 +276,21 @@ def check_scan(block, settings):
           f"{scan - len(unbound)} scan enables reach port {enable} through buffers and inverter pairs, {len(unbound)} do not {unbound[:3]}")
 
 
+def check_threshold_share(block):
+    flavours = {"L": 0, "R": 0, "SL": 0}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getType() == "CORE_WELLTAP" or master.isFiller():
+            continue
+        match = re.search(r"_ASAP7_75t_(SL|L|R)$", master.getName())
+        if match:
+            flavours[match.group(1)] += 1
+    cells = sum(flavours.values())
+    share = flavours["SL"] / cells if cells else 1.0
+    check("SLVT share", cells > 0 and share <= SLVT_SHARE,
+          f"{flavours['SL']} of {cells} cells SLVT ({100 * share:.1f}%, at most {100 * SLVT_SHARE:.0f}%)")
+
+
 def reaches_port(net, port, depth=0, inverted=False):
     """True where the net is the port's, or is driven from it through buffers and pairs of inverters."""
     if net is None or depth > 60:
@@ -307,6 +323,7 @@ def main():
         check_keep_out(block, die)
     check_pins(level, block, die, settings, slices)
     check_scan(block, settings)
+    check_threshold_share(block)
 
     if failures:
         print(f"FLOORPLAN CHECK FAILED: {', '.join(failures)}")

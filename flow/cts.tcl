@@ -61,6 +61,7 @@ foreach {pin old_net} $sram_clock_pins {
 # Re-read the constraints on the built tree, so that port budgets follow its mean arrival
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+time_scan_paths
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
@@ -90,7 +91,7 @@ report_design_area > $reports.area.rpt
 
 # Check the design with its tree: every endpoint timed, every supply pin on its net
 check_constrained
-check_supplies [list $power_net] [list $ground_net]
+check_supplies $power_nets [list $ground_net]
 
 write_db $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def

@@ -10,14 +10,38 @@ proc read_constraints {file} {
     puts "gate constraints: $file read without warnings"
 }
 
+# Messages that are notes, not gaps, in the router's own words
+set accepted_notes {}
+if {[info exists ::env(ROUTER_NOTES)]} {
+    source $::env(ROUTER_NOTES)
+}
+
 # Stop on any timing gap that check_setup finds.
 # An SI pin with no net is left out, because the chains are stitched after placement.
+proc accepted_note {line} {
+    foreach pattern $::accepted_notes {
+        if {[regexp $pattern $line]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc check_constrained {} {
     set open_scan_inputs {}
     foreach inst [[ord::get_db_block] getInsts] {
         set pin [$inst findITerm SI]
         if {$pin ne "NULL" && [$pin getNet] eq "NULL"} {
             dict set open_scan_inputs [string map {\\ {}} [$inst getName]]/SI 1
+        }
+    }
+
+    # Inputs that nothing reads have no path to time; the sign-off's structure check lists them
+    set unread_inputs {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
+            dict set unread_inputs [$bterm getName] 1
         }
     }
 
@@ -28,6 +52,7 @@ proc check_constrained {} {
     set faults {}
     set kind ""
     set skipped 0
+    set unread 0
     foreach line [split $report \n] {
         if {[regexp {^Warning: There (?:is|are) (\d+) (.+)\.$} $line -> count kind]} {
             set listed($kind) 0
@@ -36,9 +61,13 @@ proc check_constrained {} {
             incr listed($kind)
             if {[string match unconstrained* $kind] && [dict exists $open_scan_inputs $object]} {
                 incr skipped
+            } elseif {[string match unconstrained* $kind] && [dict exists $unread_inputs $object]} {
+                incr unread
             } else {
                 lappend faults "$kind: $object"
             }
+        } elseif {[accepted_note $line]} {
+            puts "gate constrained: note: $line"
         } elseif {[string trim $line] ne ""} {
             lappend faults "unread line: $line"
         }
@@ -50,6 +79,7 @@ proc check_constrained {} {
     }
 
     puts "gate constrained: $skipped unconstrained scan inputs left out, of [dict size $open_scan_inputs] still open"
+    puts "gate constrained: $unread inputs that nothing reads left out, of [dict size $unread_inputs]"
     if {[llength $faults]} {
         puts [join $faults \n]
         error "[llength $faults] timing gaps"

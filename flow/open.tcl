@@ -15,3 +15,9 @@ set_dont_use $::env(FLOW_DONT_USE)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# Supplies of the level's cells and blocks
+set power_nets [list $power_net]
+if {[info exists slice_power_net]} {
+    lappend power_nets $slice_power_net
+}

@@ -4,12 +4,12 @@ source $::env(SETTINGS)
 source [file dirname [info script]]/gates.tcl
 set_thread_count $::env(THREADS)
 
-# Read both corners. The SRAMs and blocks have one view, which serves both.
+# Read both corners. The SRAMs have one view, which serves both; the blocks have one a corner.
 define_corners slow fast
 foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS) $::env(BLOCK_LIBS)] {
     read_liberty -corner slow $lib
 }
-foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS) $::env(BLOCK_LIBS)] {
+foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS) $::env(FAST_BLOCK_LIBS)] {
     read_liberty -corner fast $lib
 }
 read_db $::env(STAGE_IN)
@@ -18,6 +18,12 @@ set_dont_use $::env(FLOW_DONT_USE)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# Supplies of the level's cells and blocks
+set power_nets [list $power_net]
+if {[info exists slice_power_net]} {
+    lappend power_nets $slice_power_net
+}
 
 # Write worst slack and total negative slack of setup and hold at each corner to a summary
 proc report_slack {file title} {
@@ -43,4 +49,12 @@ proc report_clocks {file} {
         tee -append -file $file [list report_clock_skew -setup -scenes $corner -digits 1]
         tee -append -file $file [list report_clock_skew -hold -scenes $corner -digits 1]
     }
+}
+
+# Time the shift paths as well as the functional ones, so that hold repair reaches each scan input.
+# The functional modes hold scan_en at 0 and the shift mode times it at 10 ns, so its own paths to
+# the scan enables need no setup check at the core clock.
+proc time_scan_paths {} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
 }

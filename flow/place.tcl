@@ -7,6 +7,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Stitch the scan chains by location on this first placement
+source [file dirname [info script]]/stitch.tcl
+
 # Buffer the ports, the scan enable among them, and repair slew and load
 estimate_parasitics -placement
 buffer_ports
@@ -61,10 +64,6 @@ close $area
 # Check the placed design: every endpoint timed, macros legal, every supply pin on its net
 check_constrained
 check_macros
-set power_nets [list $power_net]
-if {[info exists slice_power_net]} {
-    lappend power_nets $slice_power_net
-}
 check_supplies $power_nets [list $ground_net]
 
 write_db $::env(STAGE_OUT)

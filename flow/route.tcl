@@ -11,6 +11,7 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+time_scan_paths
 set_propagated_clock [all_clocks]
 set reports $::env(LEVEL_DIR)/5_route
 file delete $reports.slack.rpt
@@ -107,7 +108,7 @@ report_design_area
 report_design_area > $reports.area.rpt
 
 check_constrained
-check_supplies [list $power_net] [list $ground_net]
+check_supplies $power_nets [list $ground_net]
 
 write_db $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def

@@ -4,7 +4,8 @@ design = "designs/mds_slice.json"
 
 [files]
 synth = "build/mds_slice/1_synth.v"
-def = "build/mds_slice/3_place.def"
+def = "build/mds_slice/6_final.def"
+gds = "build/mds_slice/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -18,6 +19,12 @@ model = ["sim/fakeram7_64x21.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.sv"]
+
+# The top completes each write with its id when the slice accepts it, so the slice never reads the id
+[[allow]]
+what = "unread_input"
+names = ["wr_id"]
+reason = "the write completion and its id are the top's; the slice's write channel carries the id unread"
 
 [[mode]]
 name = "func"
@@ -74,3 +81,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched in the layout"
+
+# The corrector's state register holds one of seven codes from reset on
+[[coverage.exclude]]
+module = "corrector"
+text = ["default: begin"]
+reason = "the state register holds one of seven enum codes from reset on, so code 7 is never reached"

@@ -1,10 +1,15 @@
 # Always-on top with the four slices
-include = "signoff/mds_top.limits.toml"
+include = ["signoff/mds_top.limits.toml", "signoff/mds_top.sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/mds_top/1_synth.v"
 def = "build/mds_top/3_place.def"
+
+# The bump map's feed points, generated from this layout's grid
+[[rebuilt]]
+committed = "signoff/mds_top.sources.toml"
+built = "build/mds_top/sources.toml"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -35,12 +40,13 @@ sdc = ["constraints/mds_top_iso.sdc"]
 name = "shift"
 sdc = ["constraints/mds_top_shift.sdc"]
 
-# Drivers and loads at every port; the test ports share the host side's budget
+# Drivers and loads at every port. The host, memory and register ports get the specification's
+# budgets; the test ports carry shift data only, which means nothing in these modes.
 [[timing.port]]
 name = "*"
 modes = ["func", "iso"]
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -57,3 +63,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched in the layout"
+
+# The corrector's state register holds one of seven codes from reset on
+[[coverage.exclude]]
+module = "corrector"
+text = ["default: begin"]
+reason = "the state register holds one of seven enum codes from reset on, so code 7 is never reached"

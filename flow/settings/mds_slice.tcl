@@ -44,6 +44,11 @@ set tap_distance 25
 # Scan
 set scan_enable_net scan_en
 set scan_exempt {}
+set scan_chains {clk_core 8 0}
+set scan_band_height 1.08
+set scan_sync_first {*_sync.meta*}
+set scan_sync_second {.meta .q}
+set scan_block_chains {}
 
 # Placement
 set min_routing_layer M2
@@ -64,3 +69,11 @@ set detail_route_threads 8
 set route_overflow_limit 200
 set route_setup_limit -50
 set route_end_iteration 64
+
+# Fill: the rows of each threshold flavour take that flavour's fillers
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

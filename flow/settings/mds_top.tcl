@@ -71,6 +71,14 @@ set tap_distance 25
 set scan_enable_net scan_en
 set scan_exempt {u_core_reset/* u_csr_reset/*}
 
+# Eight chains on the core clock and one on the register clock, on ports 0 to 8. Ports 9 to 40
+# carry the slices' chains, eight a slice in instance order.
+set scan_chains {clk_core 8 0 clk_csr 1 8}
+set scan_band_height 2.16
+set scan_sync_first {*_sync.meta*}
+set scan_sync_second {.meta .q}
+set scan_block_chains {{^u_slice\d$} 9 build/mds_slice/scan_chains.txt}
+
 # Placement
 set min_routing_layer M2
 set max_routing_layer M7
@@ -82,3 +90,32 @@ set route_adjustment 0.25
 # clamps and gates as instantiated, because the UPF and the isolation mode name them.
 set place_repair_setup 1
 set kept_cells {u_clamps*/g_*.u_and u_clamps*/u_idle}
+
+# Clock tree. The slices' clock pins carry the slice's insertion delay from its timing model, and
+# the tree balances them against the top's own registers.
+set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_wire_layer M5
+set clock_max_skew 30
+set cts_setup_margin 0
+set cts_hold_margin 10
+
+# Routing. The first full pass routes the top however its global route ends, so that every class
+# of miss is seen at sign-off; the usual limits are 200 tracks and -50 ps.
+set detail_route_threads 8
+set route_overflow_limit 5000
+set route_setup_limit -500
+set route_end_iteration 64
+
+# Fill: the rows of each threshold flavour take that flavour's fillers
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+
+# Bumps: on the specification's 50 um pitch, centred on the die, fed into the M9 straps
+set bump_pitch 50.0
+set bump_edge 25.0
+set bump_layer M9
