@@ -14,3 +14,6 @@ PROVE = $(PYTHON) tools/equiv.py
 
 # messages of the router that the flow's gates take as notes
 export ROUTER_NOTES := tools/router_notes.tcl
+
+# netlist simulations: the driver fills in the file list, the bench's top and the seed
+SIMULATE = poppy sim -nospecify --threads $(THREADS) -f {files} --top {top} --seed {seed}
