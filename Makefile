@@ -62,18 +62,20 @@ RTL_FILES_mds_top = $(TOP_RTL)
 BLOCK_LEFS_mds_top = $(BUILD)/mds_slice/mds_slice.lef
 BLOCK_LIBS_mds_top = $(BUILD)/mds_slice/mds_slice_ss.lib
 FAST_BLOCK_LIBS_mds_top = $(BUILD)/mds_slice/mds_slice_ff.lib
+BLOCK_CHAINS_mds_top = $(BUILD)/mds_slice/scan_chains.txt
 
-level_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SETTINGS=flow/settings/$(1).tcl \
+level_env = LEVEL=$(1) BUILD_DIR=$(BUILD) LEVEL_DIR=$(BUILD)/$(1) SETTINGS=flow/settings/$(1).tcl \
             SDC_FILE=constraints/$(1)_func.sdc RTL_FILES="$(RTL_FILES_$(1))" \
             BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))"
 
 # Stage freshness: a stage is redone when the content of its inputs or the settings below change,
 # not for a new date alone, because a checkout dates every source anew. The sums of the inputs are
-# kept beside the output and written only once the stage has passed.
+# kept beside the output and written only once the stage has passed. The sums leave out the paths,
+# so that a build folder can be moved.
 .PHONY: FORCE
 FLOW_SETTINGS = $(SYNTH_TOOL) $(ROUTER_TOOL) $(SYNTH_DONT_USE) $(FLOW_DONT_USE) $(SLOW_LIBS) $(MACRO_LIBS)
 STAGE_COMMON = flow/settings/%.tcl constraints/%_func.sdc flow/open.tcl flow/gates.tcl FORCE
-input_sums = { sha256sum $(filter-out FORCE,$^) && echo '$(FLOW_SETTINGS)'; }
+input_sums = { sha256sum $(filter-out FORCE,$^) | cut -d ' ' -f 1 && echo '$(FLOW_SETTINGS)'; }
 when_changed = @if [ -e $@ ] && $(input_sums) | cmp -s - $@.sums; then echo "$@: inputs unchanged"; \
     else echo "$@: building" && rm -f $@.sums && ( $(1) ) && $(input_sums) > $@.sums; fi
 
@@ -118,8 +120,11 @@ $(BUILD)/%/2_6_scan.odb: $(BUILD)/%/2_5_grid.odb flow/scan.tcl $(STAGE_COMMON)
 place-mds_slice: $(BUILD)/mds_slice/3_place.odb
 place-mds_top: $(BUILD)/mds_top/3_place.odb
 
-$(BUILD)/%/3_place.odb: $(BUILD)/%/2_6_scan.odb flow/place.tcl $(STAGE_COMMON)
+$(BUILD)/%/3_place.odb: $(BUILD)/%/2_6_scan.odb flow/place.tcl flow/stitch.tcl $$(BLOCK_CHAINS_$$*) $(STAGE_COMMON)
 	$(call stage,place,$*)
+
+# The chain list is written by the placement stage
+$(BUILD)/%/scan_chains.txt: $(BUILD)/%/3_place.odb ;
 
 # Global route of the placed design, to judge its congestion
 route-check-mds_slice: $(BUILD)/mds_slice/3_route_check.rpt
@@ -130,9 +135,10 @@ $(BUILD)/%/3_route_check.rpt: $(BUILD)/%/3_place.odb flow/route_check.tcl $(STAG
 
 # Clock tree and routing, timed at the slow and fast corners
 LEVELS := mds_slice mds_top
-.PHONY: $(foreach stage,cts route final gds,$(LEVELS:%=$(stage)-%))
+.PHONY: $(foreach stage,cts route eco final gds,$(LEVELS:%=$(stage)-%))
 $(LEVELS:%=cts-%): cts-%: $(BUILD)/%/4_cts.odb
 $(LEVELS:%=route-%): route-%: $(BUILD)/%/5_route.odb
+$(LEVELS:%=eco-%): eco-%: $(BUILD)/%/5_2_eco.odb
 $(LEVELS:%=final-%): final-%: $(BUILD)/%/6_final.odb
 $(LEVELS:%=gds-%): gds-%: $(BUILD)/%/6_final.gds
 
@@ -146,8 +152,15 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/cts.tcl $$(FAST_BLOCK_LIBS_$$*
 $(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb flow/route.tcl $(CORNER_COMMON)
 	$(call corner_stage,route,$*)
 
+# Timing repair on the extracted wires, and detailed routing of the nets it touched; a copy where
+# the routed design meets setup and hold
+$(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_route.odb flow/eco.tcl $(CORNER_COMMON)
+	$(call corner_stage,eco,$*)
+
+$(BUILD)/%/5_2_eco.spef: $(BUILD)/%/5_2_eco.odb ;
+
 # Fill, and the final database, DEF and netlist
-$(BUILD)/%/6_final.odb: $(BUILD)/%/5_route.odb flow/final.tcl $(STAGE_COMMON)
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_2_eco.odb flow/final.tcl $(STAGE_COMMON)
 	$(call stage,final,$*)
 
 # GDS: the routed DEF with the cells' and blocks' layouts merged. The SRAMs have no layout in the kit.
@@ -167,12 +180,11 @@ abstract-mds_slice: $(BUILD)/mds_slice/mds_slice.lef $(foreach corner,ss tt ff,$
 $(BUILD)/mds_slice/mds_slice.lef: $(BUILD)/mds_slice/6_final.odb flow/abstract.tcl FORCE
 	$(call stage,abstract,mds_slice)
 
-$(BUILD)/mds_slice/mds_slice_%.lib: $(BUILD)/mds_slice/6_final.odb $(BUILD)/mds_slice/5_route.spef flow/timing_model.tcl \
+$(BUILD)/mds_slice/mds_slice_%.lib: $(BUILD)/mds_slice/6_final.odb $(BUILD)/mds_slice/5_2_eco.spef flow/timing_model.tcl \
                                     flow/settings/mds_slice.tcl constraints/mds_slice_func.sdc FORCE
-	$(call when_changed,CORNER=$* CORNER_LIBS="$(LIBS_$*)" SPEF_FILE=$(BUILD)/mds_slice/5_route.spef \
+	$(call when_changed,CORNER=$* CORNER_LIBS="$(LIBS_$*)" SPEF_FILE=$(BUILD)/mds_slice/5_2_eco.spef \
 	    $(call level_env,mds_slice) STAGE_IN=$< STAGE_OUT=$@ $(call ROUTE,timing_model,$(BUILD)/mds_slice/timing_model_$*.log))
 
-$(BUILD)/mds_slice/5_route.spef: $(BUILD)/mds_slice/5_route.odb
 
 # Bump map: the supply feed points that the sign-off's drop analysis takes, committed as
 # signoff/mds_top.sources.toml and compared with this build by the sign-off
@@ -189,19 +201,18 @@ check-floorplan-mds_slice check-floorplan-mds_top: check-floorplan-%: $(BUILD)/%
 clean-mds_slice clean-mds_top: clean-%:
 	rm -rf $(BUILD)/$*
 
-# Equivalence of the placed slice with its RTL, scan shift held off. The chains are not stitched yet,
-# so the proof ties each open scan input to 0, which the held scan enable never selects.
+# Equivalence of the placed slice with its RTL, scan shift held off and the scan outputs left out
 .PHONY: equiv-mds_slice
 equiv-mds_slice: $(BUILD)/mds_slice/equiv.pass
 
 $(BUILD)/mds_slice/equiv.pass: $(BUILD)/mds_slice/3_place.odb tools/equiv.py tools/equiv.yaml $(RTL_FILES_mds_slice) FORCE
 	$(call when_changed,$(PROVE) --top mds_slice --netlist $(BUILD)/mds_slice/3_place.v --work $(BUILD)/mds_slice \
-	    --stages synth_stages --clock clk_core --hold scan_en=0 --remove scan_out --tie 'SDF*:SI' --threads $(THREADS) \
+	    --stages synth_stages --clock clk_core --hold scan_en=0 --remove scan_out --threads $(THREADS) \
 	    --result $@ $(RTL_FILES_mds_slice))
 
 # Own checks of the final layouts, which the sign-off command does not make
 .PHONY: checks flat-timing $(LEVELS:%=check-final-%)
-checks: flat-timing $(LEVELS:%=check-final-%)
+checks: flat-timing $(LEVELS:%=check-final-%) check-scan-mds_slice check-scan-mds_top check-isolation check-reset
 
 # Flat timing of the top with the slices' netlists and parasitics, one corner a session
 flat-timing: $(BUILD)/flat/ss.pass $(BUILD)/flat/ff.pass
@@ -209,13 +220,33 @@ flat-timing: $(BUILD)/flat/ss.pass $(BUILD)/flat/ff.pass
 $(BUILD)/flat/%.pass: $(BUILD)/mds_top/6_final.odb $(BUILD)/mds_slice/6_final.odb flow/flat_timing.tcl constraints/mds_top_func.sdc
 	@mkdir -p $(@D) && rm -f $@
 	CORNER=$* CORNER_LIBS="$(LIBS_$*)" TOP_NETLIST=$(BUILD)/mds_top/6_final.v SLICE_NETLIST=$(BUILD)/mds_slice/6_final.v \
-	    TOP_SPEF=$(BUILD)/mds_top/5_route.spef SLICE_SPEF=$(BUILD)/mds_slice/5_route.spef \
+	    TOP_SPEF=$(BUILD)/mds_top/5_2_eco.spef SLICE_SPEF=$(BUILD)/mds_slice/5_2_eco.spef \
 	    SDC_FILE=constraints/mds_top_func.sdc REPORT=$(BUILD)/flat/$*.rpt $(call ROUTE,flat_timing,$(BUILD)/flat/$*.log)
 	touch $@
 
 # Floorplan, scan and threshold targets of each final layout
 $(LEVELS:%=check-final-%): check-final-%: $(BUILD)/%/6_final.odb
 	CHECK_DEF=$(BUILD)/$*/6_final.def $(call level_env,$*) $(OPENROAD_PYTHON) flow/check_floorplan.py
+
+# Netlist simulations: scan shift through every chain, isolation and reset in four states
+.PHONY: check-scan-mds_slice check-scan-mds_top check-isolation check-reset
+NETLIST_CHECK = SIMULATE='$(SIMULATE)' $(PYTHON) tests/netlist/run.py
+SLICE_FINAL = $(BUILD)/mds_slice/6_final.v
+TOP_FINAL = $(BUILD)/mds_top/6_final.v
+
+check-scan-mds_slice: $(BUILD)/mds_slice/6_final.odb
+	$(NETLIST_CHECK) scan --level mds_slice --netlist $(SLICE_FINAL) --chains $(BUILD)/mds_slice/scan_chains.txt
+
+check-scan-mds_top: $(BUILD)/mds_top/6_final.odb $(BUILD)/mds_slice/6_final.odb
+	$(NETLIST_CHECK) scan --level mds_top --netlist $(TOP_FINAL) --slice-netlist $(SLICE_FINAL) \
+	    --chains $(BUILD)/mds_top/scan_chains.txt
+
+check-isolation: $(BUILD)/mds_top/6_final.odb $(BUILD)/mds_slice/6_final.odb
+	$(NETLIST_CHECK) isolation --case both --netlist $(TOP_FINAL) --slice-netlist $(SLICE_FINAL)
+
+check-reset: $(BUILD)/mds_top/6_final.odb $(BUILD)/mds_slice/6_final.odb
+	$(NETLIST_CHECK) reset --level mds_slice --netlist $(SLICE_FINAL)
+	$(NETLIST_CHECK) reset --level mds_top --netlist $(TOP_FINAL) --slice-netlist $(SLICE_FINAL)
 
 # Hand-off views: the top's GDS with its slices, the UPF, the slice's abstract and timing models,
 # and each level's netlist, parasitics and constraints
@@ -225,11 +256,11 @@ handoff: $(BUILD)/mds_top/6_final.gds abstract-mds_slice
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/mds_top $(HANDOFF)/mds_slice
 	cp $(BUILD)/mds_top/6_final.gds $(HANDOFF)/mds_top/mds_top.gds
 	cp $(BUILD)/mds_top/6_final.v $(HANDOFF)/mds_top/mds_top.v
-	cp $(BUILD)/mds_top/5_route.spef $(HANDOFF)/mds_top/mds_top.spef
+	cp $(BUILD)/mds_top/5_2_eco.spef $(HANDOFF)/mds_top/mds_top.spef
 	cp upf/mds_top.upf constraints/mds_top_*.sdc $(HANDOFF)/mds_top/
 	cp $(BUILD)/mds_slice/6_final.gds $(HANDOFF)/mds_slice/mds_slice.gds
 	cp $(BUILD)/mds_slice/6_final.v $(HANDOFF)/mds_slice/mds_slice.v
-	cp $(BUILD)/mds_slice/5_route.spef $(HANDOFF)/mds_slice/mds_slice.spef
+	cp $(BUILD)/mds_slice/5_2_eco.spef $(HANDOFF)/mds_slice/mds_slice.spef
 	cp $(BUILD)/mds_slice/mds_slice.lef $(BUILD)/mds_slice/mds_slice_*.lib constraints/mds_slice_*.sdc $(HANDOFF)/mds_slice/
 	@echo "hand-off views in $(HANDOFF)"
 

@@ -26,12 +26,18 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
-# Top side: requests, drain, status and the slice controls, all from or to top flops
-set top_inputs [get_ports {wr_valid wr_id* wr_addr* wr_tag* wr_data* rd_valid rd_id* rd_addr* rd_tag* rsp_ready ecc_enable rst_n}]
+# Top side: requests, drain, status and the slice controls, all from or to top flops. The top's
+# wires to the farthest slice take most of the cycle, so the slice keeps the request and response
+# registers beside their pins. The drain ready and the controls keep the wider budget, because the
+# ready reaches the load enables of the drain register directly.
+set top_inputs [get_ports {wr_valid wr_id* wr_addr* wr_tag* wr_data* rd_valid rd_id* rd_addr* rd_tag*}]
+set top_controls [get_ports {rsp_ready ecc_enable rst_n}]
 set top_outputs [get_ports {wr_ready rd_ready rsp_valid rsp_last rsp_data* rsp_id* rsp_tag* rsp_status* idle ev_*}]
-set_input_delay {*}$core -max 400 $top_inputs
+set_input_delay {*}$core -max 600 $top_inputs
 set_input_delay {*}$core -min 0 $top_inputs
-set_output_delay {*}$core -max 400 $top_outputs
+set_input_delay {*}$core -max 400 $top_controls
+set_input_delay {*}$core -min 0 $top_controls
+set_output_delay {*}$core -max 600 $top_outputs
 set_output_delay {*}$core -min 0 $top_outputs
 
 # Memory side: the top adds a clamp or gate and a port buffer to the memory side's 450 ps

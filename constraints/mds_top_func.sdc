@@ -60,7 +60,8 @@ set_output_delay {*}$csr -max 3600 $csr_outputs
 set_output_delay {*}$csr -min 0 $csr_outputs
 
 # Test ports: chain 8 shifts on clk_csr, the other 40 chains on clk_core. Shift data means nothing
-# in this mode, so the scan ports carry no outside budget here; the shift mode gives them theirs.
+# in this mode, so the scan ports carry only a token outside budget here; the shift mode gives
+# them theirs.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 41} {incr chain} {
@@ -69,13 +70,13 @@ for {set chain 0} {$chain < 41} {incr chain} {
         lappend core_scan_out "scan_out\[$chain\]"
     }
 }
-set_input_delay {*}$core -max 0 [get_ports [concat $core_scan_in scan_en test_mode]]
+set_input_delay {*}$core -max 100 [get_ports [concat $core_scan_in scan_en test_mode]]
 set_input_delay {*}$core -min 0 [get_ports [concat $core_scan_in scan_en test_mode]]
-set_output_delay {*}$core -max 0 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 100 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$csr -max 0 [get_ports {scan_in[8]}]
+set_input_delay {*}$csr -max 100 [get_ports {scan_in[8]}]
 set_input_delay {*}$csr -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$csr -max 0 [get_ports {scan_out[8]}]
+set_output_delay {*}$csr -max 100 [get_ports {scan_out[8]}]
 set_output_delay {*}$csr -min 0 [get_ports {scan_out[8]}]
 
 # The resets are asynchronous at the pins and pass reset synchronisers: bound the delay to them, no hold check

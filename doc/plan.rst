@@ -599,6 +599,47 @@ In ``shift`` mode ``test_mode`` is 1, which opens the clamps so that the
 slices' scan outputs reach the top's ports. The slices must be powered for
 scan.
 
+The placement stage stitches the chains on its first global placement. It
+sorts each clock's scan flops from west to east and cuts them into one strip
+a chain, with equal counts. A chain runs south through the west half of its
+strip and back north through the east half, row band by row band, so that
+both of its ends lie near the north edge. The first stage of a synchroniser
+always goes into the chain just before its second stage, so that it feeds
+nothing but that stage. Each scan input takes the previous flop's QN, and the
+chain ends on its scan output port. The ASAP7 scan flop has only QN, so every
+stage inverts, and a chain of odd length returns its input inverted. The
+stage writes the order of every chain to ``scan_chains.txt`` beside its
+database, which the shift simulation reads.
+
+.. list-table:: Chains at RTL freeze
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Clock
+     - Flops a chain
+   * - Slice
+     - 8 (ports 0 to 7)
+     - ``clk_core``
+     - 1,038 or 1,039
+   * - Top
+     - 8 (ports 0 to 7)
+     - ``clk_core``
+     - 988 to 993
+   * - Top
+     - 1 (port 8)
+     - ``clk_csr``
+     - 267
+   * - Top, through the slices
+     - 32 (ports 9 to 40)
+     - ``clk_core``
+     - 1,038 or 1,039
+
+The clock-tree and routing stages time the shift paths as well as the
+functional ones, so that hold repair reaches every scan input. The functional
+modes hold ``scan_en`` at 0 and the shift mode times it at 10 ns, so the
+stages drop the setup check of ``scan_en`` itself at the core clock.
+
 Power domains
 -------------
 
@@ -843,9 +884,26 @@ Power grid and IR drop
 
 Bumps are on a 50 um grid. VDDS and VSS bumps stand over the slices only, and
 VDD and VSS bumps over the north band and the east strip, none over the
-keep-out. A slice lies under at least two columns and three rows of the
+keep-out. The grid is centred on the die, 13 columns by 6 rows from
+(40.58, 27.41) um. A site whose centre lies over a slice takes VDDS or VSS, one
+over the north band or the east strip VDD or VSS, supply and ground
+alternating like a chess board, and a site whose 16 um pad touches the
+keep-out takes none. That gives 24 VDDS, 14 VDD and 39 VSS bumps.
+``flow/bumps.py`` writes the map as the drop analysis's feed points, three
+points on each M9 strap of the bump's net under its pad
+(``signoff/mds_top.sources.toml``, generated, and compared with the build by
+the sign-off). A slice lies under at least two columns and three rows of the
 grid. The slice's grid has rails on M1 and M2, straps on M5 and M6
-and pins on M6, and the top ties those pins from its M8 and M9 straps. VDD
+and pins on M6, and the top ties those pins from its M8 and M9 straps. Over
+every SRAM of the slice, M5 straps stand 1.08 um apart, so that each M4 supply
+bar of the macro has a via near every point. With the core's 5.4 um pitch alone
+a 64x21, which is 5.5 um wide, met one strap of each net at one end of its
+bars, and the drop analysis, which draws the macro's current at one pin point,
+read 1.66% at it. This macro grid ends at the macro's edge, because a halo
+cuts the core's straps beside it and leaves the rails there without a via. At
+the top the same macro grid left the 64x28s cut off from M8, so the banks'
+SRAMs meet the core's M5 straps only. The top's M8 and M9 straps are 2.0 um
+wide, the widest the layers allow. VDD
 reaches the south band on M8 and M9 straps that cross the slices.
 
 The specification's limit is 3% static drop on each rail at 1.25 times peak
@@ -858,6 +916,29 @@ the VDDS drop is in the M8 and M9 straps between the bumps and the slice pins,
 which belong to the top. The top therefore takes the larger share. The SRAMs
 are counted at 3.5 mW for each 64x256, 0.8 mW for each 64x21 and 0.9 mW for each
 64x28, which is 15.6 mW in each slice and 31.6 mW in the top.
+
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+   * - ``mds_slice``
+     - 149.148 x 208.170
+     - 31,048
+     - 146.988 x 206.010, from (1.08, 1.08)
+   * - ``mds_top``
+     - 681.156 x 304.830
+     - 207,637
+     - 678.996 x 302.670, from (1.08, 1.08)
+
+The slices stand at x = 3.456, 164.592, 325.728 and 486.864 um, y = 13.104
+um, 11.988 um apart. The north band runs from y = 221.274 um to the core's
+top, and the keep-out covers x = 641.156 to 681.156 um, y = 0 to 40 um.
 
 Sizes and margins
 -----------------

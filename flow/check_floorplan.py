@@ -73,6 +73,11 @@ def load(level, level_dir):
     return db.getChip().getBlock()
 
 
+def is_fill(master):
+    """Filler and decap cells, which the final layout adds to every empty site"""
+    return master.isFiller() or master.getName().startswith(("FILLER", "DECAP"))
+
+
 def check_outline(level, level_dir, block, settings):
     die = box_um(block.getDieArea())
     core = box_um(block.getCoreArea())
@@ -81,7 +86,7 @@ def check_outline(level, level_dir, block, settings):
     masters, _ = flat_masters(read_modules(level_dir / "1_synth.v"), level)
     synthesized = sum(sizes[name][0] * sizes[name][1] * count for name, count in masters.items())
     placed = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in block.getInsts()
-                 if inst.getMaster().getType() != "CORE_WELLTAP")
+                 if inst.getMaster().getType() != "CORE_WELLTAP" and not is_fill(inst.getMaster()))
     print(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, core {width:.3f} x {height:.3f} um")
     if level == "mds_slice":
         outline = synthesized / (width * height)
@@ -280,7 +285,7 @@ def check_threshold_share(block):
     flavours = {"L": 0, "R": 0, "SL": 0}
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.getType() == "CORE_WELLTAP" or master.isFiller():
+        if master.getType() == "CORE_WELLTAP" or is_fill(master):
             continue
         match = re.search(r"_ASAP7_75t_(SL|L|R)$", master.getName())
         if match:

@@ -23,7 +23,8 @@ foreach inst [$block getInsts] {
 puts "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins taken off the clock net"
 
 # Build the tree from the clock port, with skew bounded
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+    -max_sink_slew $clock_max_sink_slew
 
 # Hang each SRAM on the register leaf net whose driver stands nearest to its clock pin
 set leaf_drivers {}
@@ -56,6 +57,19 @@ foreach {pin old_net} $sram_clock_pins {
     }
     $pin connect $best
     puts "cts: [[$pin getInst] getName] clock on [$best getName], driver [format %.1f [expr {$best_distance / 1000.0}]] um away"
+}
+
+# Where the level asks for it, give the leaf buffer of each SRAM's net the strongest drive, because
+# the SRAM's clock pin slows the edges of the registers on the same net. A buffer of the SRAM's own
+# would clock it later and give every one of its inputs a hold miss.
+if {$sram_leaf_buffer ne ""} {
+    foreach {pin old_net} $sram_clock_pins {
+        foreach driver [[$pin getNet] getITerms] {
+            if {[$driver isOutputSignal]} {
+                [$driver getInst] swapMaster [$db findMaster $sram_leaf_buffer]
+            }
+        }
+    }
 }
 
 # Re-read the constraints on the built tree, so that port budgets follow its mean arrival

@@ -13,7 +13,7 @@ link_design mds_top
 # Annotate each level's extracted wires, the slice's once for each copy
 read_spef $::env(TOP_SPEF)
 set copies 0
-foreach inst [get_cells u_slice*] {
+foreach inst [get_cells -filter "ref_name == mds_slice" *] {
     read_spef -path [get_name $inst] $::env(SLICE_SPEF)
     incr copies
 }

@@ -56,7 +56,10 @@ def main():
     if empty:
         sys.exit(f"gds: {len(empty)} cells have no layout: {' '.join(empty[:10])}")
 
-    layout.write(args.gds_file)
+    # Write no time stamps, so that the same layout gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.gds_file, save)
     print(f"gds: wrote {args.gds_file}, {len(used)} cells under {args.top}")
 
 

@@ -15,7 +15,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAMs: their M4 supply bars meet the M5 straps
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram7_64x21} \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# SRAMs: their M4 supply bars meet M5 straps at a finer pitch than the core's, so that no point
+# of a bar lies far from a via. A 64x21 is barely one core pitch wide. The grid ends at the macro's
+# edge, because a halo would cut the core straps there and leave the rails beside it without vias.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram7_64x21} -halo {0 0 0 0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_strap_pitch -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

@@ -10,10 +10,16 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Stitch the scan chains by location on this first placement
 source [file dirname [info script]]/stitch.tcl
 
-# Buffer the ports, the scan enable among them, and repair slew and load
+# Buffer the ports, the scan enable among them, and repair slew and load. The test ports are
+# released from their case analysis for this, because a constant net has no slew to repair, and
+# they switch in the shift mode.
 estimate_parasitics -placement
+foreach port $test_ports {
+    unset_case_analysis [get_ports $port]
+}
 buffer_ports
 repair_design -case_ports
+read_constraints $::env(SDC_FILE)
 
 # Size and buffer the late paths where the level asks for it. The cells that the design instantiates
 # by name, such as the isolation clamps, keep their cell, name and pin order.

@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/mds_top/1_synth.v"
-def = "build/mds_top/3_place.def"
+def = "build/mds_top/6_final.def"
+gds = "build/mds_top/6_final.gds"
 
 # The bump map's feed points, generated from this layout's grid
 [[rebuilt]]
@@ -26,7 +27,40 @@ model = ["sim/fakeram7_64x21.sv"]
 [[macro]]
 name = "mds_slice"
 lef = "build/mds_slice/mds_slice.lef"
+gds = "build/mds_slice/6_final.gds"
 lib = { slow = "build/mds_slice/mds_slice_ss.lib", typical = "build/mds_slice/mds_slice_tt.lib", fast = "build/mds_slice/mds_slice_ff.lib" }
+
+# The registers use write data bits 0, 1 and 4 to 11; the other bits of the 32-bit port are reserved
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata"]
+reason = "the control register takes bits 0, 1 and 4 to 11 of a write; the other bits are reserved and read as 0"
+
+# Control bits into clk_core, idle and the counter request into clk_csr, each through two flops
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.ack", "u_csr.ctrl_ecc_enable", "u_csr.ctrl_isolate", "u_csr.ctrl_quiesce", "u_csr.ctrl_slice_reset", "u_csr.idle_core", "u_csr.request"]
+reason = "two-flop synchronisers (sync_2ff) on single control bits"
+
+# The reset pins pass reset synchronisers of their own clocks
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stages"]
+reason = "asynchronous assertion, release through two flops on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_csr_n"]
+to = ["u_csr_reset.stages"]
+reason = "asynchronous assertion, release through two flops on clk_csr"
+
+# The counter copies: the core domain holds them stable from the request until the acknowledge
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.holding"]
+to = ["u_csr.shadow"]
+reason = "held data; the shadow registers load only on the synchronised acknowledge of the toggle handshake"
 
 [[mode]]
 name = "func"
@@ -45,8 +79,8 @@ sdc = ["constraints/mds_top_shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func", "iso"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

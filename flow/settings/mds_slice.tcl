@@ -34,6 +34,7 @@ set pin_groups {
 }
 
 # Power grid
+set sram_strap_pitch 1.08
 set power_net VDDS
 set ground_net VSS
 set strap_pitch 5.4
@@ -43,6 +44,7 @@ set tap_distance 25
 
 # Scan
 set scan_enable_net scan_en
+set test_ports {scan_en}
 set scan_exempt {}
 set scan_chains {clk_core 8 0}
 set scan_band_height 1.08
@@ -61,8 +63,12 @@ set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_max_skew 30
+set clock_max_sink_slew 60
+set sram_leaf_buffer {}
 set cts_setup_margin 0
-set cts_hold_margin 10
+# The hold margin leaves room for the top, where flat timing reads hold inside a block a few
+# picoseconds worse than the block alone, and for the sign-off's own extraction
+set cts_hold_margin 20
 
 # Routing
 set detail_route_threads 8

@@ -62,6 +62,7 @@ set ground_net VSS
 set slice_power_net VDDS
 set strap_pitch 10.8
 set upper_pitch 20.0
+set upper_width 2.0
 set slice_strap_pitch 10.8
 
 # Taps
@@ -69,6 +70,7 @@ set tap_distance 25
 
 # Scan
 set scan_enable_net scan_en
+set test_ports {scan_en test_mode}
 set scan_exempt {u_core_reset/* u_csr_reset/*}
 
 # Eight chains on the core clock and one on the register clock, on ports 0 to 8. Ports 9 to 40
@@ -77,7 +79,7 @@ set scan_chains {clk_core 8 0 clk_csr 1 8}
 set scan_band_height 2.16
 set scan_sync_first {*_sync.meta*}
 set scan_sync_second {.meta .q}
-set scan_block_chains {{^u_slice\d$} 9 build/mds_slice/scan_chains.txt}
+set scan_block_chains [list {^u_slice\d$} 9 $::env(BUILD_DIR)/mds_slice/scan_chains.txt]
 
 # Placement
 set min_routing_layer M2
@@ -97,6 +99,8 @@ set clock_buffers {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_max_skew 30
+set clock_max_sink_slew 60
+set sram_leaf_buffer {BUFx16f_ASAP7_75t_R}
 set cts_setup_margin 0
 set cts_hold_margin 10
 
@@ -106,6 +110,10 @@ set detail_route_threads 8
 set route_overflow_limit 5000
 set route_setup_limit -500
 set route_end_iteration 64
+
+# Routed repair: none. Each repair on the extracted wires rerouted 6,700 to 9,600 nets of the
+# crowded north band, and the new wires took the worst setup slack from -31 ps to -116 to -255 ps.
+set eco_repair 0
 
 # Fill: the rows of each threshold flavour take that flavour's fillers
 set fill_cells {}

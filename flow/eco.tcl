@@ -1,0 +1,112 @@
+# Timing repair on the routed design
+
+source [file dirname [info script]]/open_corners.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Read the constraints on the built tree, timed once on ideal clocks first as in the route stage
+set ::clock_tree_built 0
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+time_scan_paths
+set_propagated_clock [all_clocks]
+set reports $::env(LEVEL_DIR)/5_2_eco
+file delete $reports.slack.rpt
+
+# Time on the extracted wires
+read_spef [file rootname $::env(STAGE_IN)].spef
+report_slack $reports.slack.rpt routed
+
+# Count the pins over their slew limit
+proc slew_violations {} {
+    tee -quiet -variable report {report_check_types -max_slew -violators}
+    return [regexp -all {VIOLATED} $report]
+}
+set slews [slew_violations]
+puts "eco: $slews pins over their slew limit"
+
+# Stop here when the routed design meets setup, hold and slew at both corners, or where the level
+# takes its routed design as it is
+set repair [expr {![info exists eco_repair] || $eco_repair}]
+if {!$repair || ([sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $slews == 0)} {
+    puts "eco: nothing to repair, or no repair asked for"
+    write_db $::env(STAGE_OUT)
+    file copy -force [file rootname $::env(STAGE_IN)].spef [file rootname $::env(STAGE_OUT)].spef
+    exit
+}
+
+# Repair setup, hold and then slew on the extracted wires, so that the slew repair also covers the
+# buffers that the timing repair added, and note every net whose pins change
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+global_route -start_incremental
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+}
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Take the wires off each net that touches a new, resized or moved cell, so that it is routed again
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# Route the touched nets in detail, extract and time again
+set_thread_count $detail_route_threads
+set violations_file $reports.drc.rpt
+file delete $violations_file
+detailed_route -output_drc $violations_file -droute_end_iter $route_end_iteration -verbose 1
+set_thread_count $::env(THREADS)
+set violations 0
+if {[file exists $violations_file]} {
+    set report [open $violations_file]
+    while {[gets $report line] >= 0} {
+        if {[regexp -nocase {^\s*violation type} $line]} {
+            incr violations
+        }
+    }
+    close $report
+}
+puts "eco: detailed route, $violations violations"
+set summary [open $reports.summary.rpt w]
+puts $summary "eco_nets_rerouted [dict size $touched]"
+puts $summary "eco_route_violations $violations"
+close $summary
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef [file rootname $::env(STAGE_OUT)].spef
+read_spef [file rootname $::env(STAGE_OUT)].spef
+report_slack $reports.slack.rpt repaired
+puts "eco: [slew_violations] pins over their slew limit after repair"
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end > $reports.timing.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end >> $reports.timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports.timing.rpt
+report_design_area
+
+check_constrained
+check_supplies $power_nets [list $ground_net]
+
+write_db $::env(STAGE_OUT)
