@@ -163,10 +163,22 @@ module corrector (
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks from the first reset on. The slice's reset input comes from a flop of the top, so
+  // the first cycle after power-up runs on arbitrary state.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Hazard checks
-  error_held: assert property (@(posedge clk_core) disable iff (rst !== 1'b0)
+  error_held: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen)
     state inside {READ0, CAPTURE0, READ1, CAPTURE1} || (state == WRITE0 && (data_kept || half1_early))
     |-> in_valid && in_slot == line_slot)
     else $error("error vector of slot %0d dropped before use", line_slot);
+`endif
 
 endmodule

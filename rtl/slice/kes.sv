@@ -208,11 +208,23 @@ module kes (
   // must stay below lambda in degree.
   assign out_fail = lambda_bound == 5'd0 || lambda_bound > 5'd8 || lambda_symbol[0] == 8'h00 || omega_size >= lambda_size;
 
+`ifndef SYNTHESIS
+  // Checks from the first reset on. The slice's reset input comes from a flop of the top, so
+  // the first cycle after power-up runs on arbitrary state.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A syndrome offered to a full queue is lost.
-  queue_overflow : assert property (@(posedge clk_core) disable iff (rst !== 1'b0) !in_valid || in_ready);
+  queue_overflow : assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen) !in_valid || in_ready);
 
   // Loading leaves a divisor with a nonzero lead, and a swap brings in only a
   // remainder with a nonzero lead, so the remainder is never scaled by zero.
-  divisor_lead : assert property (@(posedge clk_core) disable iff (rst !== 1'b0) !busy || lead_divisor != 8'h00);
+  divisor_lead : assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen) !busy || lead_divisor != 8'h00);
+`endif
 
 endmodule

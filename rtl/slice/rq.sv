@@ -465,37 +465,49 @@ module rq (
     end
   end
 
-  read_slot_reserved: assert property (@(posedge clk_core) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  // Checks from the first reset on. The slice's reset input comes from a flop of the top, so
+  // the first cycle after power-up runs on arbitrary state.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  read_slot_reserved: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen)
     read_take |-> free_valid)
     else $error("read taken without a free slot");
 
-  read_slot_free: assert property (@(posedge clk_core) disable iff (rst !== 1'b0)
+  read_slot_free: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen)
     reserve |-> !slot_busy[free_found_slot])
     else $error("read slot %0d allocated twice", free_found_slot);
 
-  beat_slot_busy: assert property (@(posedge clk_core) disable iff (rst !== 1'b0)
+  beat_slot_busy: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen)
     in_valid |-> slot_busy[in_slot] && !(free_valid && free_slot == in_slot))
     else $error("beat for read slot %0d, which is free", in_slot);
 
-  beat_order: assert property (@(posedge clk_core) disable iff (rst !== 1'b0)
+  beat_order: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen)
     in_valid |-> (beat_open ? in_last && in_slot == beat_open_slot : !in_last))
     else $error("beats of read slot %0d out of order", in_slot);
 
-  syndrome_timing: assert property (@(posedge clk_core) disable iff (rst !== 1'b0)
+  syndrome_timing: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen)
     synd_valid |-> $past(land_half1, 3) && $past(in_slot, 3) == synd_slot)
     else $error("syndrome of slot %0d not in cycle 4", synd_slot);
 
-  kes_room: assert property (@(posedge clk_core) disable iff (rst !== 1'b0)
+  kes_room: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen)
     kes_push |-> kes_ready)
     else $error("syndrome queue overflow");
 
-  ready_once: assert property (@(posedge clk_core) disable iff (rst !== 1'b0)
+  ready_once: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen)
     fix_done |-> slot_busy[fix_done_slot] && !line_ready[fix_done_slot] && !(line_clean && synd_slot == fix_done_slot)
     && !(pick_valid && pick_slot == fix_done_slot))
     else $error("read slot %0d made ready twice", fix_done_slot);
 
-  release_busy: assert property (@(posedge clk_core) disable iff (rst !== 1'b0)
+  release_busy: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen)
     release_line |-> slot_busy[release_slot] && !(free_valid && free_slot == release_slot))
     else $error("read slot %0d released while free", release_slot);
+`endif
 
 endmodule

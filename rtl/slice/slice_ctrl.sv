@@ -170,9 +170,21 @@ module slice_ctrl (
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks from the first reset on. The slice's reset input comes from a flop of the top, so
+  // the first cycle after power-up runs on arbitrary state.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Hazard checks
-  command_room: assert property (@(posedge clk_core) disable iff (rst !== 1'b0)
+  command_room: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen)
     count + {1'b0, push_count} <= 3'(DEPTH))
     else $error("command queue overflow");
+`endif
 
 endmodule

@@ -122,7 +122,19 @@ module syndrome (
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks from the first reset on. The slice's reset input comes from a flop of the top, so
+  // the first cycle after power-up runs on arbitrary state.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Beat 1 must follow beat 0 of the same line, with no other beat between.
-  beat_order : assert property (@(posedge clk_core) disable iff (rst !== 1'b0) !beat_valid || beat_last == beat0_seen);
+  beat_order : assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen) !beat_valid || beat_last == beat0_seen);
+`endif
 
 endmodule

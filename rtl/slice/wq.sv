@@ -401,36 +401,48 @@ module wq (
     end
   end
 
-  write_slot_reserved: assert property (@(posedge clk_core) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  // Checks from the first reset on. The slice's reset input comes from a flop of the top, so
+  // the first cycle after power-up runs on arbitrary state.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  write_slot_reserved: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen)
     take |-> free_valid)
     else $error("write taken without a free slot");
 
-  write_slot_free: assert property (@(posedge clk_core) disable iff (rst !== 1'b0)
+  write_slot_free: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen)
     reserve |-> !slot_busy[free_found_slot])
     else $error("write slot %0d allocated twice", free_found_slot);
 
-  write_register_free: assert property (@(posedge clk_core) disable iff (rst !== 1'b0)
+  write_register_free: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen)
     wr_ready |-> !incoming_valid || !read_issue)
     else $error("write accepted while the input register waits");
 
-  release_slot_busy: assert property (@(posedge clk_core) disable iff (rst !== 1'b0)
+  release_slot_busy: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen)
     release_line |-> slot_busy[release_slot] && !(free_valid && free_slot == release_slot))
     else $error("write slot %0d released while free", release_slot);
 
-  pull_slot_written: assert property (@(posedge clk_core) disable iff (rst !== 1'b0)
+  pull_slot_written: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen)
     pull_in_valid |-> slot_busy[pull_in_slot] && !(free_valid && free_slot == pull_in_slot) && !slot_pulled[pull_in_slot])
     else $error("pull of slot %0d without a write", pull_in_slot);
 
-  pull_after_write: assert property (@(posedge clk_core) disable iff (rst !== 1'b0)
+  pull_after_write: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen)
     read_issue |-> !(incoming_valid && incoming_slot == pull_head_slot))
     else $error("pull read of slot %0d before its write", pull_head_slot);
 
-  pull_queue_room: assert property (@(posedge clk_core) disable iff (rst !== 1'b0)
+  pull_queue_room: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen)
     pull_in_valid |-> pull_count < 3'(PULL_DEPTH) || capture)
     else $error("pull queue overflow");
 
-  parity_ready: assert property (@(posedge clk_core) disable iff (rst !== 1'b0)
+  parity_ready: assert property (@(posedge clk_core) disable iff (rst !== 1'b0 || !reset_seen)
     send_valid && !send_beat |-> parity_held)
     else $error("beat 0 without its check symbols");
+`endif
 
 endmodule
