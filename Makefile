@@ -343,7 +343,10 @@ ci-summary:
 
 # Small pictures of the placed layouts for the records, one colour a unit
 .PHONY: pictures
-pictures: runs/mds_slice_place.png runs/mds_top_place.png
+pictures: runs/mds_slice_place.png runs/mds_top_place.png runs/mds_slice_final.png runs/mds_top_final.png
 
 runs/mds_slice_place.png runs/mds_top_place.png: runs/%_place.png: $(BUILD)/%/3_place.odb flow/picture.py
 	$(call level_env,$*) $(PYTHON_EXE) flow/picture.py $(BUILD)/$*/3_place.def $@ --width $(if $(filter mds_top,$*),780,360)
+
+runs/mds_slice_final.png runs/mds_top_final.png: runs/%_final.png: $(BUILD)/%/6_final.odb flow/picture.py
+	$(call level_env,$*) $(PYTHON_EXE) flow/picture.py $(BUILD)/$*/6_final.def $@ --width $(if $(filter mds_top,$*),780,360)

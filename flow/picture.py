@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Layout picture of a placed level, one colour for each unit"""
+"""Layout picture of a placed or final level, one colour for each unit"""
 
 import argparse
 import re
@@ -55,7 +55,7 @@ def main():
     for name, master, x, y, orientation in components:
         if master not in sizes:
             sys.exit(f"picture.py: no size for {master}")
-        if master.startswith("TAPCELL"):
+        if master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         width, height = sizes[master]
         if orientation in ("E", "W", "FE", "FW"):
