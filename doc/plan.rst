@@ -542,6 +542,12 @@ above the slice's clock pin. The SRAM clock pins are sinks of the register
 tree with no offset of their own, because the flops around each SRAM use it in
 the same cycle.
 
+The tree builder reads the slice's insertion delay from the ``max_clock_tree_path``
+arcs of the slice's timing model (about 320 ps at SS), so it brings each slice
+clock pin in about that much earlier than the top's registers. With the slices
+in place, flat timing of the routed layouts finds the registers of both levels
+between about 630 and 704 ps at SS.
+
 ``clk_csr`` runs at 125 MHz, asynchronous to ``clk_core``. It enters on the
 west edge and clocks ``csr`` at the west end of the north band. The isolate and
 slice-reset bits cross into ``clk_core`` in ``slice_clock``, whose

@@ -41,6 +41,11 @@ puts $summary "hold_total_negative_slack_ps [format %.1f $hold_total]"
 close $summary
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format end >> $report
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -format end >> $report
+# Insertion delay and skew over the registers of both levels, which show how the top's tree meets
+# the slices' own trees at the boundary
+report_clock_latency -digits 1 >> $report
+report_clock_skew -setup -digits 1 >> $report
+report_clock_skew -hold -digits 1 >> $report
 report_checks -path_delay max -through [get_pins u_slice0/*] -format full_clock_expanded -digits 1 >> $report
 report_checks -path_delay min -through [get_pins u_slice0/*] -format full_clock_expanded -digits 1 >> $report
 puts "flat timing at $::env(CORNER): setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"

@@ -133,3 +133,22 @@ The 32 outputs are the slices' scan outputs, which the slice ties to 0 until
 its chains are stitched. Its timing model therefore has no arc to them, and
 the top's shift mode cannot time them.
 
+
+Checks of the final layouts
+---------------------------
+
+The checks that the first full pass added were each run once on a bad input:
+
+================================ ================================================ ===========================================
+Check                            Bad input                                        What it said
+================================ ================================================ ===========================================
+SLVT share (floorplan check)     the top's final DEF with the share limit at 1%   ``FAIL SLVT share: 8224 of 65777 cells SLVT
+                                                                                  (12.5%, at most 1%)``
+GDS cells with no layout         the slice's final DEF without the SRAMs' leave   ``gds: 2 cells have no layout:
+                                 to stay empty                                    fakeram7_64x21 fakeram7_64x256``, exit 1
+Flat timing                      the layouts of runs slice_3 and top_2 as they    ``FLAT TIMING FAILED at ss`` (setup
+                                 are, which miss                                  -36.3 ps), exit 1
+Scan shift, isolation, reset     netlists with a cut chain link, a removed clamp  each ended FAIL, exit 1 (the chain measured
+                                 and a flop fed from its own output               639 against 1,039; ``mem2_wdata_data[3]``
+                                                                                  and ``host_rsp_valid`` went unknown)
+================================ ================================================ ===========================================

@@ -33,3 +33,9 @@ top-10,mds_top,global_route,-195.8,-28846.1,,83,,143529,2026-12-20,no repair on 
 slice-3,mds_slice,cts,38.4,0.0,10.0,,,16031,2026-12-20,clock tree from the north pin with SRAMs on leaf nets; latency 305-317 ps and skew 12 ps (timer 57 ps) at SS; repair at SS and FF added 4037 hold buffers; before repair setup +23.9 and hold -72.9 ps
 slice-3,mds_slice,global_route,20.5,0.0,11.9,30,,16119,2026-12-20,after repair on the global routes (before: setup -9.2/-13.0 and hold -2.8 ps; 759 hold buffers added); no antenna violations
 slice-3,mds_slice,route,49.5,0.0,11.1,,0,16119,2026-12-20,detailed route with 8 threads in 24 to 30 s; extracted parasitics; hold +17.5 ps at SS and +11.1 ps at FF; scan chains not stitched
+slice-4,mds_slice,route,48.2,0.0,8.8,38,0,16143,2026-12-20,scan chains stitched (8 x 1038/1039); placed -35.5 ps on an encoder path loaded by a scan input; sign-off slice_1: setup +52.1 ps and hold +10.0 ps; IR 1.66% VDDS and 1.59% VSS at the 64x21 SRAMs
+slice-5,mds_slice,route,52.1,0.0,4.0,37,0,16153,2026-12-20,M5 straps 1.08 um apart over the SRAMs (macro grid with a halo); sign-off slice_2: IR 0.66% VDDS and 1.69% VSS at rails beside the SRAMs that lost their vias
+slice-6,mds_slice,route,51.3,0.0,12.8,34,0,16237,2026-12-21,macro grid ends at the SRAM edge; request and response registers beside their pins (600 ps budgets); hold margin 20 ps; sign-off slice_3: setup +68.6 ps and hold +11.9 ps; IR 0.48% VDDS and 0.52% VSS; fails ir alone
+top-11,mds_top,route,-27.4,-914.0,0.1,1594,0,145154,2026-12-20,first routed top with slice-5 views; routed repair to -25.5 ps and hold +10.2 ps; sign-off top_1: setup -34.0 ps (151 endpoints; slice 3 ready to wr_main); slew 4.4 ns on the test_mode net; IR 11.7% VDD and 12.7% VSS; 333 M6.W.2 markers; clock slew 86.7 ps at TT
+top-12,mds_top,global_route,-245.4,-115689.9,-158.5,2704,,,2026-12-20,grid study: M5 straps 5.4 um and M8 straps 10 um apart; global route overflowed by 2704 tracks and missed setup by 245 ps; stopped and not kept
+top-13,mds_top,route,-31.0,-6078.8,-4.9,113,0,145703,2026-12-21,slice-6 views; M8/M9 2.0 um; six rows of cuts in the M5 to M8 stacks; hold repair stopped at its buffer limit (11610) after the tree; three routed repairs gave -115.8, -254.8 and -253.3 ps and were not kept; sign-off top_2
