@@ -164,12 +164,18 @@ module corrector (
   end
 
 `ifndef SYNTHESIS
-  // Checks from the first reset on. The slice's reset input comes from a flop of the top, so
-  // the first cycle after power-up runs on arbitrary state.
+  // Checks after the first reset of eight cycles or more. The slice's reset comes through flops
+  // of the top, so the first cycles after power-up run on arbitrary state.
+  int reset_cycles = 0;
   logic reset_seen = 1'b0;
 
   always @(posedge clk_core) begin
     if (rst === 1'b1) begin
+      reset_cycles <= reset_cycles + 1;
+    end else begin
+      reset_cycles <= 0;
+    end
+    if (rst === 1'b1 && reset_cycles >= 7) begin
       reset_seen <= 1'b1;
     end
   end
