@@ -144,13 +144,27 @@ top takes its routed design as it is (``eco_repair`` 0). Its sign-off:
     FAIL  ir           drop/VDD: 12.522 % (at most 2), 87.7 mV at clkbuf_8_4_0_clk_core (135.216, 223.83)
                        drop/VDDS: 4.3263 % (at most 2), 30.3 mV at u_slice2 (400.329, 114.981)
                        drop/VSS: 13.591 % (at most 2), 95.1 mV at u_response_merge/g_bank[1].u_bank/u_meta.u_macro
-    PASS  lvs, routing, power, mutants, coverage, crossings, equiv, rtl, structure
+    FAIL  clocks       port_skew/func/SS/clk_core: 0.053931 ns (at most 0.05), u_clamps2/south_copy[7]$_SDFF_PP1_/CLK
+                       at 0.5751, mean 0.629; 8 of 1881 port registers over
+    FAIL  levels       mds_slice: build/signoff/mds_slice/report.json says FAIL
+    PASS  drc, lvs, routing, sdc, constrained, exceptions, power, mutants, coverage, crossings, equiv, rtl
+
+The M6 width markers are gone (``drc`` passes on its 428 windows), the clock
+slew at the bank registers is within 60 ps (43 ps at TT), and the scan ports'
+budgets pass the ``sdc`` check. The top's power at the workload's peak is
+317 mW.
 
 The gate simulation still failed with the testbench's new reset edges. The
 slice's reset input is ``slice_rst_n``, a flop of the top, so in the first
-cycle from a random state it can read released while the slice's state is
-arbitrary, and the read queue's assertion fires. The slice modules' checks now
-start at the first cycle with their reset asserted (commit 3e25aa7). They are
+cycles from a random state it can read released while the slice's state is
+arbitrary, and the read queue's assertion fires. With the slice modules'
+checks starting at the first cycle with their reset asserted (commit 3e25aa7),
+two of the three random starts still failed, at the second clock edge, in
+``kes`` (``queue_overflow``) and ``rq`` (``syndrome_timing``): a random start
+can assert the slice's reset for one cycle and release it for the next. The
+checks now start only after a reset of eight cycles or more, and the gate
+simulation passes (``signoff run --only gatesim``, run ``top_gatesim2``:
+18 of 18 items, from the ``ones`` start and seeds 1 to 3). The checks are
 simulation-only, and both levels' netlists synthesize byte for byte as before,
 so the layouts stand.
 
