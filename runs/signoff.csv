@@ -15,3 +15,20 @@ mds_slice,setup_slack_ns,0.068642
 mds_slice,synth_cells,58859
 mds_slice,timed_endpoints,36772
 mds_slice,wire_length_um,589884
+mds_top,bench_cycles,7025
+mds_top,bench_peak_end_ns,2445
+mds_top,bench_peak_start_ns,445
+mds_top,bench_slice_gbps,32
+mds_top,cell_area_um2,8230.19
+mds_top,core_area_um2,205577
+mds_top,die_area_um2,207703
+mds_top,excepted_endpoints,1272
+mds_top,exceptions,30
+mds_top,hold_slack_ns,-0.004237
+mds_top,max_delays_ns,1
+mds_top,period_ns,1
+mds_top,power_mw,317.366
+mds_top,setup_slack_ns,-0.045102
+mds_top,synth_cells,30767
+mds_top,timed_endpoints,70980
+mds_top,wire_length_um,1.38626e+06
