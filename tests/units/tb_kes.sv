@@ -270,7 +270,8 @@ module tb_kes;
     in_synd = '0;
     in_slot = '0;
     out_ready = 1'b0;
-    repeat (3) @(negedge clk_core);
+    // hold reset for the eight cycles after which the unit's checks start
+    repeat (10) @(negedge clk_core);
     checks++;
     if (in_ready !== 1'b0) begin
       errors++;
