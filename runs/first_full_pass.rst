@@ -164,9 +164,10 @@ two of the three random starts still failed, at the second clock edge, in
 can assert the slice's reset for one cycle and release it for the next. The
 checks now start only after a reset of eight cycles or more, and the gate
 simulation passes (``signoff run --only gatesim``, run ``top_gatesim2``:
-18 of 18 items, from the ``ones`` start and seeds 1 to 3). The checks are
-simulation-only, and both levels' netlists synthesize byte for byte as before,
-so the layouts stand.
+18 of 18 items, from the ``ones`` start and seeds 1 to 3). The solver's unit
+bench, whose overflow run must trip one of these checks, now holds its reset
+for ten cycles. The checks are simulation-only, and both levels' netlists
+synthesize byte for byte as before, so the layouts stand.
 
 The slew misses are the inverted ``test_mode`` net again: the placement's slew
 repair buffered it once the test ports were released from case analysis, but
