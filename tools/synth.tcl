@@ -2,7 +2,9 @@
 
 set level $::env(LEVEL)
 set out $::env(LEVEL_DIR)
-source $::env(SETTINGS)
+foreach settings_file $::env(SETTINGS) {
+    source $settings_file
+}
 
 set_thread_count $::env(THREADS)
 
