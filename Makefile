@@ -64,7 +64,19 @@ BLOCK_LIBS_mds_top = $(BUILD)/mds_slice/mds_slice_ss.lib
 FAST_BLOCK_LIBS_mds_top = $(BUILD)/mds_slice/mds_slice_ff.lib
 BLOCK_CHAINS_mds_top = $(BUILD)/mds_slice/scan_chains.txt
 
-level_env = LEVEL=$(1) BUILD_DIR=$(BUILD) LEVEL_DIR=$(BUILD)/$(1) SETTINGS=flow/settings/$(1).tcl \
+# Settings by stage: a stage reads its own file and those of the stages before it, and only these
+# count for its freshness, so that a changed setting restarts the flow at its own stage
+SETTINGS_synth = flow/settings/%/synth.tcl
+SETTINGS_floorplan = $(SETTINGS_synth) flow/settings/%/floorplan.tcl
+SETTINGS_grid = $(SETTINGS_floorplan) flow/settings/%/grid.tcl
+SETTINGS_scan = $(SETTINGS_grid) flow/settings/%/scan.tcl
+SETTINGS_place = $(SETTINGS_scan) flow/settings/%/place.tcl
+SETTINGS_cts = $(SETTINGS_place) flow/settings/%/cts.tcl
+SETTINGS_route = $(SETTINGS_cts) flow/settings/%/route.tcl
+SETTINGS_final = $(SETTINGS_route) flow/settings/%/final.tcl
+level_settings = $(filter flow/settings/$(1)/%,$^)
+
+level_env = LEVEL=$(1) BUILD_DIR=$(BUILD) LEVEL_DIR=$(BUILD)/$(1) SETTINGS="$(level_settings)" \
             SDC_FILE=constraints/$(1)_func.sdc RTL_FILES="$(RTL_FILES_$(1))" \
             BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))"
 
@@ -74,7 +86,7 @@ level_env = LEVEL=$(1) BUILD_DIR=$(BUILD) LEVEL_DIR=$(BUILD)/$(1) SETTINGS=flow/
 # so that a build folder can be moved.
 .PHONY: FORCE
 FLOW_SETTINGS = $(SYNTH_TOOL) $(ROUTER_TOOL) $(SYNTH_DONT_USE) $(FLOW_DONT_USE) $(SLOW_LIBS) $(MACRO_LIBS)
-STAGE_COMMON = flow/settings/%.tcl constraints/%_func.sdc flow/open.tcl flow/gates.tcl FORCE
+STAGE_COMMON = constraints/%_func.sdc flow/open.tcl flow/gates.tcl FORCE
 input_sums = { sha256sum $(filter-out FORCE,$^) | cut -d ' ' -f 1 && echo '$(FLOW_SETTINGS)'; }
 when_changed = @if [ -e $@ ] && $(input_sums) | cmp -s - $@.sums; then echo "$@: inputs unchanged"; \
     else echo "$@: building" && rm -f $@.sums && ( $(1) ) && $(input_sums) > $@.sums; fi
@@ -85,42 +97,42 @@ stage = $(call when_changed,$(call level_env,$(2)) STAGE_IN=$< STAGE_OUT=$@ $(ca
 synth-mds_slice: $(BUILD)/mds_slice/1_synth.v
 synth-mds_top: $(BUILD)/mds_top/1_synth.v
 
-$(BUILD)/%/1_synth.v: flow/settings/%.tcl constraints/%_func.sdc tools/synth.tcl $$(RTL_FILES_$$*) $$(BLOCK_LIBS_$$*) FORCE
+$(BUILD)/%/1_synth.v: $(SETTINGS_synth) constraints/%_func.sdc tools/synth.tcl $$(RTL_FILES_$$*) $$(BLOCK_LIBS_$$*) FORCE
 	$(call when_changed,mkdir -p $(@D) && $(call level_env,$*) $(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log && mv $(@D)/synth.v $@)
 
 # Floorplan: outline, macros, pins, taps, grid, scan flops
 floorplan-mds_slice: $(BUILD)/mds_slice/2_6_scan.odb
 floorplan-mds_top: $(BUILD)/mds_top/2_6_scan.odb
 
-$(BUILD)/%/plan.tcl: $(BUILD)/%/1_synth.v flow/settings/%.tcl flow/outline.py flow/geometry.py $$(BLOCK_LEFS_$$*) FORCE
+$(BUILD)/%/plan.tcl: $(BUILD)/%/1_synth.v $(SETTINGS_floorplan) flow/outline.py flow/geometry.py $$(BLOCK_LEFS_$$*) FORCE
 	$(call when_changed,$(call level_env,$*) $(PYTHON) flow/outline.py)
 
-$(BUILD)/%/pins.txt: $(BUILD)/%/plan.tcl flow/pins.py flow/geometry.py flow/settings/%.tcl FORCE
+$(BUILD)/%/pins.txt: $(BUILD)/%/plan.tcl flow/pins.py flow/geometry.py $(SETTINGS_floorplan) FORCE
 	$(call when_changed,$(call level_env,$*) $(PYTHON) flow/pins.py)
 
-$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/1_synth.v $(BUILD)/%/plan.tcl flow/floorplan.tcl $$(BLOCK_LEFS_$$*) $(STAGE_COMMON)
+$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/1_synth.v $(BUILD)/%/plan.tcl flow/floorplan.tcl $$(BLOCK_LEFS_$$*) $(SETTINGS_floorplan) $(STAGE_COMMON)
 	$(call stage,floorplan,$*)
 
-$(BUILD)/%/2_2_macros.odb: $(BUILD)/%/2_1_floorplan.odb flow/macros.tcl $(STAGE_COMMON)
+$(BUILD)/%/2_2_macros.odb: $(BUILD)/%/2_1_floorplan.odb flow/macros.tcl $(SETTINGS_floorplan) $(STAGE_COMMON)
 	$(call stage,macros,$*)
 
-$(BUILD)/%/2_3_pins.odb: $(BUILD)/%/2_2_macros.odb $(BUILD)/%/pins.txt flow/pins.tcl $(STAGE_COMMON)
+$(BUILD)/%/2_3_pins.odb: $(BUILD)/%/2_2_macros.odb $(BUILD)/%/pins.txt flow/pins.tcl $(SETTINGS_floorplan) $(STAGE_COMMON)
 	$(call stage,pins,$*)
 
-$(BUILD)/%/2_4_taps.odb: $(BUILD)/%/2_3_pins.odb flow/taps.tcl $(STAGE_COMMON)
+$(BUILD)/%/2_4_taps.odb: $(BUILD)/%/2_3_pins.odb flow/taps.tcl $(SETTINGS_floorplan) $(STAGE_COMMON)
 	$(call stage,taps,$*)
 
-$(BUILD)/%/2_5_grid.odb: $(BUILD)/%/2_4_taps.odb flow/grid.tcl flow/grid_%.tcl $(STAGE_COMMON)
+$(BUILD)/%/2_5_grid.odb: $(BUILD)/%/2_4_taps.odb flow/grid.tcl flow/grid_%.tcl $(SETTINGS_grid) $(STAGE_COMMON)
 	$(call stage,grid,$*)
 
-$(BUILD)/%/2_6_scan.odb: $(BUILD)/%/2_5_grid.odb flow/scan.tcl $(STAGE_COMMON)
+$(BUILD)/%/2_6_scan.odb: $(BUILD)/%/2_5_grid.odb flow/scan.tcl $(SETTINGS_scan) $(STAGE_COMMON)
 	$(call stage,scan,$*)
 
 # Global placement
 place-mds_slice: $(BUILD)/mds_slice/3_place.odb
 place-mds_top: $(BUILD)/mds_top/3_place.odb
 
-$(BUILD)/%/3_place.odb: $(BUILD)/%/2_6_scan.odb flow/place.tcl flow/stitch.tcl $$(BLOCK_CHAINS_$$*) $(STAGE_COMMON)
+$(BUILD)/%/3_place.odb: $(BUILD)/%/2_6_scan.odb flow/place.tcl flow/stitch.tcl $$(BLOCK_CHAINS_$$*) $(SETTINGS_place) $(STAGE_COMMON)
 	$(call stage,place,$*)
 
 # The chain list is written by the placement stage
@@ -130,7 +142,7 @@ $(BUILD)/%/scan_chains.txt: $(BUILD)/%/3_place.odb ;
 route-check-mds_slice: $(BUILD)/mds_slice/3_route_check.rpt
 route-check-mds_top: $(BUILD)/mds_top/3_route_check.rpt
 
-$(BUILD)/%/3_route_check.rpt: $(BUILD)/%/3_place.odb flow/route_check.tcl $(STAGE_COMMON)
+$(BUILD)/%/3_route_check.rpt: $(BUILD)/%/3_place.odb flow/route_check.tcl $(SETTINGS_place) $(STAGE_COMMON)
 	$(call stage,route_check,$*)
 
 # Clock tree and routing, timed at the slow and fast corners
@@ -142,25 +154,25 @@ $(LEVELS:%=eco-%): eco-%: $(BUILD)/%/5_2_eco.odb
 $(LEVELS:%=final-%): final-%: $(BUILD)/%/6_final.odb
 $(LEVELS:%=gds-%): gds-%: $(BUILD)/%/6_final.gds
 
-CORNER_COMMON = flow/settings/%.tcl constraints/%_func.sdc flow/open_corners.tcl flow/gates.tcl FORCE
+CORNER_COMMON = constraints/%_func.sdc flow/open_corners.tcl flow/gates.tcl FORCE
 corner_stage = $(call when_changed,FAST_LIBS="$(LIBS_ff)" FAST_BLOCK_LIBS="$(FAST_BLOCK_LIBS_$(2))" $(call level_env,$(2)) STAGE_IN=$< STAGE_OUT=$@ \
     $(call ROUTE,$(1),$(BUILD)/$(2)/$(1).log))
 
-$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/cts.tcl $$(FAST_BLOCK_LIBS_$$*) $(CORNER_COMMON)
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/cts.tcl $$(FAST_BLOCK_LIBS_$$*) $(SETTINGS_cts) $(CORNER_COMMON)
 	$(call corner_stage,cts,$*)
 
-$(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb flow/route.tcl $(CORNER_COMMON)
+$(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb flow/route.tcl flow/clock_balance.tcl $(SETTINGS_route) $(CORNER_COMMON)
 	$(call corner_stage,route,$*)
 
 # Timing repair on the extracted wires, and detailed routing of the nets it touched; a copy where
 # the routed design meets setup and hold
-$(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_route.odb flow/eco.tcl $(CORNER_COMMON)
+$(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_route.odb flow/eco.tcl flow/clock_balance.tcl $(SETTINGS_route) $(CORNER_COMMON)
 	$(call corner_stage,eco,$*)
 
 $(BUILD)/%/5_2_eco.spef: $(BUILD)/%/5_2_eco.odb ;
 
 # Fill, and the final database, DEF and netlist
-$(BUILD)/%/6_final.odb: $(BUILD)/%/5_2_eco.odb flow/final.tcl $(STAGE_COMMON)
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_2_eco.odb flow/final.tcl $(SETTINGS_final) $(STAGE_COMMON)
 	$(call stage,final,$*)
 
 # GDS: the routed DEF with the cells' and blocks' layouts merged. The SRAMs have no layout in the kit.
@@ -177,11 +189,11 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/gds.py $$(BLOCK_GDS_$$*) FOR
 # each in a session of its own
 abstract-mds_slice: $(BUILD)/mds_slice/mds_slice.lef $(foreach corner,ss tt ff,$(BUILD)/mds_slice/mds_slice_$(corner).lib)
 
-$(BUILD)/mds_slice/mds_slice.lef: $(BUILD)/mds_slice/6_final.odb flow/abstract.tcl FORCE
+$(BUILD)/mds_slice/mds_slice.lef: $(BUILD)/mds_slice/6_final.odb flow/abstract.tcl $(subst %,mds_slice,$(SETTINGS_final)) FORCE
 	$(call stage,abstract,mds_slice)
 
 $(BUILD)/mds_slice/mds_slice_%.lib: $(BUILD)/mds_slice/6_final.odb $(BUILD)/mds_slice/5_2_eco.spef flow/timing_model.tcl \
-                                    flow/settings/mds_slice.tcl constraints/mds_slice_func.sdc FORCE
+                                    $(subst %,mds_slice,$(SETTINGS_final)) constraints/mds_slice_func.sdc FORCE
 	$(call when_changed,CORNER=$* CORNER_LIBS="$(LIBS_$*)" SPEF_FILE=$(BUILD)/mds_slice/5_2_eco.spef \
 	    $(call level_env,mds_slice) STAGE_IN=$< STAGE_OUT=$@ $(call ROUTE,timing_model,$(BUILD)/mds_slice/timing_model_$*.log))
 
@@ -191,11 +203,11 @@ $(BUILD)/mds_slice/mds_slice_%.lib: $(BUILD)/mds_slice/6_final.odb $(BUILD)/mds_
 .PHONY: bumps
 bumps: $(BUILD)/mds_top/sources.toml
 
-$(BUILD)/mds_top/sources.toml: $(BUILD)/mds_top/2_5_grid.odb flow/bumps.py flow/geometry.py flow/settings/mds_top.tcl FORCE
+$(BUILD)/mds_top/sources.toml: $(BUILD)/mds_top/2_5_grid.odb flow/bumps.py flow/geometry.py $(subst %,mds_top,$(SETTINGS_grid)) FORCE
 	$(call when_changed,$(call level_env,mds_top) $(OPENROAD_PYTHON) flow/bumps.py $@)
 
 # Floorplan and scan targets of the placed design
-check-floorplan-mds_slice check-floorplan-mds_top: check-floorplan-%: $(BUILD)/%/3_place.odb
+check-floorplan-mds_slice check-floorplan-mds_top: check-floorplan-%: $(BUILD)/%/3_place.odb $(SETTINGS_place)
 	$(call level_env,$*) $(OPENROAD_PYTHON) flow/check_floorplan.py
 
 clean-mds_slice clean-mds_top: clean-%:
@@ -212,20 +224,31 @@ $(BUILD)/mds_slice/equiv.pass: $(BUILD)/mds_slice/3_place.odb tools/equiv.py too
 
 # Own checks of the final layouts, which the sign-off command does not make
 .PHONY: checks flat-timing $(LEVELS:%=check-final-%)
-checks: flat-timing $(LEVELS:%=check-final-%) check-scan-mds_slice check-scan-mds_top check-isolation check-reset
+checks: flat-timing $(LEVELS:%=check-final-%) check-scan-mds_slice check-scan-mds_top check-isolation check-reset check-upf check-model
 
-# Flat timing of the top with the slices' netlists and parasitics, one corner a session
+# Flat timing of the top with the slices' netlists and parasitics, one corner a session. It reads the
+# parasitics that the last sign-off run of each level extracted, so that both see the same wires.
 flat-timing: $(BUILD)/flat/ss.pass $(BUILD)/flat/ff.pass
+SIGNOFF_CORNER_ss := SS
+SIGNOFF_CORNER_ff := FF
 
 $(BUILD)/flat/%.pass: $(BUILD)/mds_top/6_final.odb $(BUILD)/mds_slice/6_final.odb flow/flat_timing.tcl constraints/mds_top_func.sdc
 	@mkdir -p $(@D) && rm -f $@
 	CORNER=$* CORNER_LIBS="$(LIBS_$*)" TOP_NETLIST=$(BUILD)/mds_top/6_final.v SLICE_NETLIST=$(BUILD)/mds_slice/6_final.v \
-	    TOP_SPEF=$(BUILD)/mds_top/5_2_eco.spef SLICE_SPEF=$(BUILD)/mds_slice/5_2_eco.spef \
+	    TOP_SPEF=$(BUILD)/signoff/mds_top/parasitics/$(SIGNOFF_CORNER_$*).spef \
+	    SLICE_SPEF=$(BUILD)/signoff/mds_slice/parasitics/$(SIGNOFF_CORNER_$*).spef \
 	    SDC_FILE=constraints/mds_top_func.sdc REPORT=$(BUILD)/flat/$*.rpt $(call ROUTE,flat_timing,$(BUILD)/flat/$*.log)
 	touch $@
 
+# Power intent read with the final netlist by the router
+UPF ?= upf/mds_top.upf
+.PHONY: check-upf
+check-upf: $(BUILD)/mds_top/6_final.odb
+	NETLIST=$(BUILD)/mds_top/6_final.v UPF_FILE=$(UPF) $(call level_env,mds_top) \
+	    $(call ROUTE,upf_check,$(BUILD)/mds_top/upf_check.log)
+
 # Floorplan, scan and threshold targets of each final layout
-$(LEVELS:%=check-final-%): check-final-%: $(BUILD)/%/6_final.odb
+$(LEVELS:%=check-final-%): check-final-%: $(BUILD)/%/6_final.odb $(SETTINGS_final)
 	CHECK_DEF=$(BUILD)/$*/6_final.def $(call level_env,$*) $(OPENROAD_PYTHON) flow/check_floorplan.py
 
 # Netlist simulations: scan shift through every chain, isolation and reset in four states
@@ -248,11 +271,33 @@ check-reset: $(BUILD)/mds_top/6_final.odb $(BUILD)/mds_slice/6_final.odb
 	$(NETLIST_CHECK) reset --level mds_slice --netlist $(SLICE_FINAL)
 	$(NETLIST_CHECK) reset --level mds_top --netlist $(TOP_FINAL) --slice-netlist $(SLICE_FINAL)
 
-# Hand-off views: the top's GDS with its slices, the UPF, the slice's abstract and timing models,
-# and each level's netlist, parasitics and constraints
+# Slice timing model against the routed slice, one corner a session. The paths default to the
+# build and can name a frozen copy of the views.
+MODEL_DB ?= $(BUILD)/mds_slice/6_final.odb
+MODEL_SPEF ?= $(BUILD)/mds_slice/5_2_eco.spef
+MODEL_LIB ?= $(BUILD)/mds_slice/mds_slice_%.lib
+MODEL_CHECK_DIR ?= $(BUILD)/model_check
+.PHONY: check-model
+check-model: $(foreach corner,ss tt ff,$(MODEL_CHECK_DIR)/$(corner).pass)
+
+$(MODEL_CHECK_DIR)/%.pass: $(MODEL_DB) $(MODEL_SPEF) $(MODEL_LIB) flow/model_check.tcl flow/model_check.py \
+                           constraints/mds_slice_func.sdc
+	@mkdir -p $(@D) && rm -f $@
+	CORNER=$* CORNER_LIBS="$(LIBS_$*)" SLICE_DB=$(MODEL_DB) SPEF_FILE=$(MODEL_SPEF) SDC_FILE=constraints/mds_slice_func.sdc \
+	    VALUES=$(@D)/$*.values $(call ROUTE,model_check,$(@D)/$*.log)
+	$(PYTHON) flow/model_check.py --corner $* --liberty $(subst %,$*,$(MODEL_LIB)) --flat $(@D)/$*.values \
+	    --report $(@D)/$*.rpt
+	touch $@
+
+# Hand-off views: the top's GDS with its slices, the UPF, the slice's GDS, abstract and timing
+# models, and each level's netlist, parasitics and constraints, with a manifest of their sums. The
+# kit's extraction has one model, so one SPEF a level serves every corner.
 HANDOFF := $(BUILD)/handoff
+RUN ?= $(shell git rev-parse --short HEAD)
+SLICE_MODELS := $(foreach corner,ss tt ff,$(BUILD)/mds_slice/mds_slice_$(corner).lib)
 .PHONY: handoff
-handoff: $(BUILD)/mds_top/6_final.gds abstract-mds_slice
+handoff: $(BUILD)/mds_top/6_final.gds $(BUILD)/mds_slice/6_final.gds $(BUILD)/mds_top/5_2_eco.spef \
+         $(BUILD)/mds_slice/5_2_eco.spef $(BUILD)/mds_slice/mds_slice.lef $(SLICE_MODELS) flow/manifest.py
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/mds_top $(HANDOFF)/mds_slice
 	cp $(BUILD)/mds_top/6_final.gds $(HANDOFF)/mds_top/mds_top.gds
 	cp $(BUILD)/mds_top/6_final.v $(HANDOFF)/mds_top/mds_top.v
@@ -261,15 +306,21 @@ handoff: $(BUILD)/mds_top/6_final.gds abstract-mds_slice
 	cp $(BUILD)/mds_slice/6_final.gds $(HANDOFF)/mds_slice/mds_slice.gds
 	cp $(BUILD)/mds_slice/6_final.v $(HANDOFF)/mds_slice/mds_slice.v
 	cp $(BUILD)/mds_slice/5_2_eco.spef $(HANDOFF)/mds_slice/mds_slice.spef
-	cp $(BUILD)/mds_slice/mds_slice.lef $(BUILD)/mds_slice/mds_slice_*.lib constraints/mds_slice_*.sdc $(HANDOFF)/mds_slice/
+	cp $(BUILD)/mds_slice/mds_slice.lef $(SLICE_MODELS) constraints/mds_slice_*.sdc $(HANDOFF)/mds_slice/
+	$(PYTHON) flow/manifest.py $(HANDOFF) --run $(RUN)
 	@echo "hand-off views in $(HANDOFF)"
 
-# Sign-off: every level from this checkout to GDS, the sign-off command on each, then the own checks
+# Sign-off: every level from this checkout to GDS, the sign-off command on each, then the own checks.
+# Each step runs whatever the one before gave, and the target fails if any of them failed.
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: handoff bumps
-	$(SIGNOFF) run signoff/mds_slice.toml
-	$(SIGNOFF) run signoff/mds_top.toml
-	$(MAKE) --no-print-directory checks
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/mds_slice.toml; slice=$$?; \
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/mds_top.toml; top=$$?; \
+	$(MAKE) -k --no-print-directory checks; checks=$$?; \
+	echo "make signoff: slice $$slice, top $$top, own checks $$checks"; \
+	test $$slice -eq 0 && test $$top -eq 0 && test $$checks -eq 0
 
 # Continuous integration: make -k -j ci, then make ci-summary.
 # Each step logs to build/ci/STEP.log, prints its progress lines and keeps its verdict for the summary.
@@ -350,3 +401,17 @@ runs/mds_slice_place.png runs/mds_top_place.png: runs/%_place.png: $(BUILD)/%/3_
 
 runs/mds_slice_final.png runs/mds_top_final.png: runs/%_final.png: $(BUILD)/%/6_final.odb flow/picture.py
 	$(call level_env,$*) $(PYTHON_EXE) flow/picture.py $(BUILD)/$*/6_final.def $@ --width $(if $(filter mds_top,$*),780,360)
+
+# Drop maps of each rail at each level, from the last sign-off run's drop analysis
+DROP_MAPS := runs/mds_slice_drop_VDDS.png runs/mds_slice_drop_VSS.png \
+             runs/mds_top_drop_VDD.png runs/mds_top_drop_VSS.png runs/mds_top_drop_VDDS.png
+DROP_LIMIT_mds_slice := 0.4
+DROP_LIMIT_mds_top := 2.0
+.PHONY: drop-maps
+drop-maps: $(DROP_MAPS)
+
+$(DROP_MAPS): runs/%.png: flow/drop_map.py
+	level=$(word 1,$(subst _drop_, ,$*)); net=$(word 2,$(subst _drop_, ,$*)); \
+	$(PYTHON) flow/drop_map.py $(BUILD)/signoff/$$level/ir/$$net.voltage.csv $@ --def $(BUILD)/$$level/6_final.def \
+	    --supply $$(if [ $$net = VSS ]; then echo 0; else echo 0.7; fi) --limit $(DROP_LIMIT_$(word 1,$(subst _drop_, ,$*))) \
+	    --width $$(if [ $$level = mds_top ]; then echo 560; else echo 180; fi)

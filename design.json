@@ -91,7 +91,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings/mds_top.tcl",
+    "config": "flow/settings/mds_top",
     "sdc": [
       "constraints/mds_top_func.sdc"
     ]

@@ -78,7 +78,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings/mds_slice.tcl",
+    "config": "flow/settings/mds_slice",
     "sdc": [
       "constraints/mds_slice_func.sdc"
     ]

@@ -305,9 +305,9 @@ def reaches_port(net, port, depth=0, inverted=False):
     for iterm in net.getITerms():
         if iterm.isOutputSignal():
             master = iterm.getInst().getMaster().getName()
-            if master.startswith(("BUF", "HB", "INV")):
+            if master.startswith(("BUF", "HB", "INV", "CKINV")):
                 source = iterm.getInst().findITerm("A").getNet()
-                return reaches_port(source, port, depth + 1, inverted ^ master.startswith("INV"))
+                return reaches_port(source, port, depth + 1, inverted ^ master.startswith(("INV", "CKINV")))
     return False
 
 

@@ -26,26 +26,35 @@ puts "cts: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins taken off the
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
     -max_sink_slew $clock_max_sink_slew
 
-# Hang each SRAM on the register leaf net whose driver stands nearest to its clock pin
+# Hang each SRAM on the register leaf net of its own clock whose driver stands nearest to its clock
+# pin. Only nets that clock registers ahead of any clock gate count: the nets that feed the gates
+# arrive about 350 ps before the registers, and the slices' gated clocks stop while a slice is
+# isolated.
 set leaf_drivers {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
     foreach pin [$inst getITerms] {
         if {[[$pin getMTerm] getSigType] ne "CLOCK" || ![$pin isInputSignal]} continue
         set net [$pin getNet]
         if {$net eq "NULL" || [dict exists $leaf_drivers [$net getName]]} continue
+        set root [clock_root $net]
+        if {$root eq ""} continue
         foreach driver [$net getITerms] {
             if {[$driver isOutputSignal]} {
-                dict set leaf_drivers [$net getName] [list $net {*}[$driver getAvgXY]]
+                dict set leaf_drivers [$net getName] [list $net $root {*}[$driver getAvgXY]]
             }
         }
     }
 }
+puts "cts: [dict size $leaf_drivers] register leaf nets"
 foreach {pin old_net} $sram_clock_pins {
     lassign [$pin getAvgXY] found x y
+    set own_root [clock_root [$block findNet $old_net]]
     set best ""
     dict for {name entry} $leaf_drivers {
-        lassign $entry net ok driver_x driver_y
+        lassign $entry net root ok driver_x driver_y
+        if {$root ne $own_root} continue
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $net
@@ -54,6 +63,20 @@ foreach {pin old_net} $sram_clock_pins {
     }
     if {$best eq ""} {
         error "cts: no register leaf net for [[$pin getInst] getName], which was on $old_net"
+    }
+    for {set level 0} {$level < $sram_clock_level} {incr level} {
+        set driver ""
+        foreach term [$best getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+        foreach term [$driver getITerms] {
+            if {[$term isInputSignal]} {
+                set best [$term getNet]
+            }
+        }
     }
     $pin connect $best
     puts "cts: [[$pin getInst] getName] clock on [$best getName], driver [format %.1f [expr {$best_distance / 1000.0}]] um away"

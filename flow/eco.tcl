@@ -27,10 +27,33 @@ proc slew_violations {} {
 set slews [slew_violations]
 puts "eco: $slews pins over their slew limit"
 
-# Stop here when the routed design meets setup, hold and slew at both corners, or where the level
-# takes its routed design as it is
+# Find the port registers that are still early on the extracted wires
+source [file dirname [info script]]/clock_balance.tcl
+set early_pins {}
+if {[info exists port_skew_target]} {
+    set early_pins [early_port_registers eco $balance_setup_room $balance_hold_room]
+}
+
+# Find the ports that meet logic directly. The timing repairs may take a port's buffer out, as they
+# did on the top's rst_csr_n, and the sign-off wants a buffer at every port.
+set bare_ports {}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach pin [$net getITerms] {
+        if {![regexp {^BUF} [[[$pin getInst] getMaster] getName]]} {
+            lappend bare_ports [$port getName]
+            break
+        }
+    }
+}
+puts "eco: [llength $bare_ports] ports without a buffer: $bare_ports"
+
+# Stop here when the routed design meets setup, hold and slew at both corners, its port registers
+# are balanced and its ports buffered, or where the level takes its routed design as it is
 set repair [expr {![info exists eco_repair] || $eco_repair}]
-if {!$repair || ([sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $slews == 0)} {
+set met [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $slews == 0}]
+if {[llength $early_pins] == 0 && [llength $bare_ports] == 0 && (!$repair || $met)} {
     puts "eco: nothing to repair, or no repair asked for"
     write_db $::env(STAGE_OUT)
     file copy -force [file rootname $::env(STAGE_IN)].spef [file rootname $::env(STAGE_OUT)].spef
@@ -45,9 +68,24 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
 }
-repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
-repair_design
+
+# Delay the early port registers by one buffer between their leaf net and their clock pins
+delay_clock_pins eco $early_pins
+
+# Buffer the bare ports
+set port_buffer BUFx4_ASAP7_75t_R
+foreach name $bare_ports {
+    set net [[$block findBTerm $name] getNet]
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] -buffer_name port_buffer \
+        -net_name port_buffer
+    puts "eco: port $name buffered"
+}
+
+if {$repair} {
+    repair_timing -setup -setup_margin $cts_setup_margin
+    repair_timing -hold -hold_margin $cts_hold_margin
+    repair_design
+}
 detailed_placement
 check_placement -verbose
 

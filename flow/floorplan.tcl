@@ -1,6 +1,8 @@
 # Floorplan
 
-source $::env(SETTINGS)
+foreach settings_file $::env(SETTINGS) {
+    source $settings_file
+}
 source [file dirname [info script]]/gates.tcl
 source $::env(LEVEL_DIR)/plan.tcl
 set_thread_count $::env(THREADS)

@@ -29,9 +29,9 @@ def snap(value, pitch, offset=0.0, mode="near"):
     return round(offset + rounding(steps + (1e-9 if mode == "down" else -1e-9 if mode == "up" else 0)) * pitch, 4)
 
 
-def read_settings(path):
-    """Read 'set name value' lines of a settings file into a dict of strings."""
-    text = Path(path).read_text()
+def read_settings(paths):
+    """Read 'set name value' lines of settings files, given as one space-separated string, into a dict."""
+    text = "\n".join(Path(path).read_text() for path in paths.split())
     settings = {}
     position = 0
     pattern = re.compile(r"^set\s+(\w+)\s+", re.M)

@@ -1,6 +1,8 @@
 # Stage start
 
-source $::env(SETTINGS)
+foreach settings_file $::env(SETTINGS) {
+    source $settings_file
+}
 source [file dirname [info script]]/gates.tcl
 set_thread_count $::env(THREADS)
 

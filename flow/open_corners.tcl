@@ -1,6 +1,8 @@
 # Stage start, slow and fast corners
 
-source $::env(SETTINGS)
+foreach settings_file $::env(SETTINGS) {
+    source $settings_file
+}
 source [file dirname [info script]]/gates.tcl
 set_thread_count $::env(THREADS)
 
@@ -57,4 +59,30 @@ proc report_clocks {file} {
 proc time_scan_paths {} {
     unset_case_analysis [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]
+}
+
+# Find the clock port at the root of a clock net, tracing back through the tree's buffers. A net
+# behind a clock gate, or driven by other logic, has none.
+proc clock_root {net} {
+    while {$net ne "NULL"} {
+        foreach port [$net getBTerms] {
+            return [$port getName]
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net "NULL"
+        foreach pin [$driver getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                set net [$pin getNet]
+            }
+        }
+    }
+    return ""
 }

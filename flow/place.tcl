@@ -18,8 +18,41 @@ foreach port $test_ports {
     unset_case_analysis [get_ports $port]
 }
 buffer_ports
+
+# A net that is tied by case analysis gets no wire estimate, so the nets of the test ports that stay
+# tied in every later stage are estimated again once released. Without it the clamps' test_mode
+# net kept its 96 loads on one inverter and routed with a 4.4 ns slew.
+set held_ports [lsearch -all -inline -not -exact $test_ports $scan_enable_net]
+if {[llength $held_ports]} {
+    estimate_parasitics -placement
+}
 repair_design -case_ports
 read_constraints $::env(SDC_FILE)
+
+# Hold the buffer trees of the test ports that stay tied in every later stage. The timing repairs
+# see such a net as constant and took its buffers out again, which left the clamps' test_mode net
+# with 96 loads on one driver. The scan enable is timed from the clock tree on, so it stays free.
+foreach port $held_ports {
+    set nets [list [[$block findBTerm $port] getNet]]
+    set held 0
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        $net setDoNotTouch 1
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {![$pin isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            $inst setDoNotTouch 1
+            incr held
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    puts "place: $held buffers and inverters of $port held"
+}
 
 # Size and buffer the late paths where the level asks for it. The cells that the design instantiates
 # by name, such as the isolation clamps, keep their cell, name and pin order.

@@ -38,9 +38,29 @@ if {[file exists $congestion]} {
 }
 puts "global route: $tracks tracks of overflow on $edges gcell edges"
 
-# Time on the global routes, and repair what the wires broke
+# Time on the global routes
 estimate_parasitics -global_routing
 report_slack $reports.slack.rpt global_route
+
+# Balance the port registers on the global routes, ahead of hold repair. The tree stage prices every
+# clock wire on one layer, while the wires to the top's south band run over the slices on M7 and
+# come out early, and hold repair would otherwise pad the paths that those registers launch. Hold
+# at the registers' own inputs is left to that repair, which needs one buffer a register there.
+source [file dirname [info script]]/clock_balance.tcl
+set early_pins {}
+if {[info exists port_skew_target]} {
+    set early_pins [early_port_registers "global route" $balance_setup_room ""]
+}
+if {[llength $early_pins]} {
+    global_route -start_incremental
+    delay_clock_pins "global route" $early_pins
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_slack $reports.slack.rpt global_route_balanced
+}
+
+# Repair what the wires broke
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $cts_setup_margin

@@ -1,0 +1,24 @@
+# Top settings: routing
+
+# Routing. The first full pass routes the top however its global route ends, so that every class
+# of miss is seen at sign-off; the usual limits are 200 tracks and -50 ps.
+set detail_route_threads 8
+set route_overflow_limit 5000
+set route_setup_limit -500
+set route_end_iteration 64
+
+# Routed repair: none. Each repair on the extracted wires resized cells across the crowded north band
+# and rerouted their nets: with 928 endpoints late by up to 31 ps it rerouted 6,700 to 9,600 nets
+# and took the worst slack to -116 to -255 ps, and with 12 endpoints late by up to 27 ps it
+# rerouted 10,561 nets and took it to -114 ps. The routed stage keeps its clock balance only.
+set eco_repair 0
+
+# Port registers whose clock arrives more than the target (ps) before the mean of their clock's
+# port registers get a buffer in their clock pin's path, on the global routes ahead of hold repair
+# and again on the routed design. The sign-off bound is 50 ps on the core clock.
+set port_skew_target {clk_core 30}
+# A register is delayed only where the paths that it launches keep this much setup slack (ps) and,
+# on the routed design, the paths that it captures this much hold slack, at both corners
+set balance_setup_room 60
+set balance_hold_room 30
+set clock_balance_buffer BUFx2_ASAP7_75t_R
