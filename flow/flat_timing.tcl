@@ -21,9 +21,48 @@ if {$copies != 4} {
     error "flat timing: $copies slice copies found, not 4"
 }
 
+# The top's port budgets count from the mean clock arrival at the top's own registers, where the
+# slices are blocks. Flat, the slices' 33,000 registers would set that mean instead, so the budgets
+# take the top register nearest the mean of the top's registers as their reference.
+proc top_reference {clock} {
+    set_propagated_clock [get_clocks $clock]
+    set pins {}
+    set total 0.0
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[string match u_slice* [get_full_name $pin]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} continue
+        lappend pins $pin $arrival
+        set total [expr {$total + $arrival}]
+    }
+    if {![llength $pins]} {
+        error "flat timing: no top register on $clock"
+    }
+    set mean [expr {$total / ([llength $pins] / 2)}]
+    set best ""
+    foreach {pin arrival} $pins {
+        if {$best eq "" || abs($arrival - $mean) < $best_gap} {
+            set best $pin
+            set best_gap [expr {abs($arrival - $mean)}]
+        }
+    }
+    puts "flat timing: $clock budgets from [get_full_name $best], [format %.1f $mean] ps mean over the top's registers"
+    return [list -clock $clock -reference_pin $best]
+}
+rename source source_file
+proc source {file} {
+    uplevel 1 [list source_file $file]
+    if {[info commands at_mean_arrival] ne ""} {
+        rename at_mean_arrival {}
+        interp alias {} at_mean_arrival {} top_reference
+    }
+}
+
 # Time the functional mode on the built trees
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+rename source {}
+rename source_file source
 set_propagated_clock [all_clocks]
 
 # Report the worst setup and hold slack, and the worst paths across the slice boundary

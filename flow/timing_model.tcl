@@ -1,6 +1,8 @@
 # Slice timing model at one corner
 
-source $::env(SETTINGS)
+foreach settings_file $::env(SETTINGS) {
+    source $settings_file
+}
 set_thread_count $::env(THREADS)
 foreach lib [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)] {
     read_liberty $lib
