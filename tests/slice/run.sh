@@ -3,7 +3,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-build=build/slice_tb
+build=${TEST_BUILD:-build}/slice_tb
 seed=${SEED:-1}
 positions=${CHIEN_POSITIONS:-10}
 mkdir -p "$build"

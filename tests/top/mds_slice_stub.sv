@@ -1,7 +1,7 @@
 // Slice stub for the top-level test
 
 module mds_slice #(
-  parameter int CHIEN_POSITIONS = 10
+  parameter int CHIEN_POSITIONS = 8
 ) (
   input  logic         clk_core,
   input  logic         rst_n,

@@ -4,7 +4,7 @@ set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 [ -n "$FLOW_HOME" ] || { echo "top_tb: FLOW_HOME is not set, so the kit's cell models are missing"; exit 1; }
-build="$root/build/top_tb"
+build="${TEST_BUILD:-$root/build}/top_tb"
 cells="$FLOW_HOME/platforms/asap7/verilog/stdcell"
 seed=${1:-1}
 

@@ -3,7 +3,7 @@
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/units"
+build="${TEST_BUILD:-$root/build}/units"
 rtl="$root/rtl/slice"
 jobs=4
 passed=0
