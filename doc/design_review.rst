@@ -116,7 +116,9 @@ in ``tests/top`` runs the top with a stand-in for each slice.
      - Both SRAM columns start about 12 um below the north edge, with the
        boundary flops in that strip and the write pins over the west half.
      - The run record of the slice's first placement (global-route
-       overflow).
+       overflow). The closure record: with M5 straps every 2.7 um the slice
+       routes with 96 tracks of global-route overflow and no router violation
+       (run slice-7).
    * - DR-9
      - Medium
      - M7 runs north to south, so the top has no east-west layer over the
@@ -127,7 +129,10 @@ in ``tests/top`` runs the top with a stand-in for each slice.
        that count.
      - The run record of the top's bank floorplan, with a north band of
        82.35 um from the count of 1,164 nets and the global-route overflow
-       down from 3,390 tracks to 126. No detailed route has been run.
+       down from 3,390 tracks to 126. The closure record: every stack of the
+       power grid puts a pad on the band's M6, which limits the grid; the
+       routed top has 1,508 tracks of global-route overflow and no router
+       violation (run top-24).
    * - DR-10
      - Medium
      - At 29,000 cells and 48% utilisation, about 5,000 scan flops and the XOR

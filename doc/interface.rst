@@ -193,42 +193,62 @@ A tag mismatch together with data errors gives 0101 while the total stays
 within eight symbols. A failed device (eight symbols) together with a tag
 mismatch is ten errors and reports UNCORRECTABLE.
 
+Latency
+-------
+
+Latency is counted in ``clk_core`` cycles, from the cycle in which a request is
+transferred at the host port to the cycle in which its completion or response
+is transferred. The figures below are exact for a lone request: the block is
+open and otherwise idle, no other request is in flight on any slice, and the
+host holds ``host_cpl_ready`` and ``host_rsp_ready`` high. A read also waits
+for the memory side, which the block does not control, so its latency is given
+in parts.
+
+================================================= ================== ======
+From the transfer of                              To the transfer of Cycles
+================================================= ================== ======
+a request on ``host_wr``                          its ``host_cpl``   3
+a request on ``host_rd``                          its ``memN_cmd``   4
+the last ``memN_rdata`` beat of a clean line      its ``host_rsp``   12
+the last ``memN_rdata`` beat of a corrected line  its ``host_rsp``   46
+the last ``memN_rdata`` beat with a tag mismatch  its ``host_rsp``   46
+================================================= ================== ======
+
+The memory side's turnaround runs from the command's transfer to the transfer
+of the line's last beat. A memory side that holds ``memN_cmd_ready`` high and
+offers beat 0 in the cycle after the command's transfer and beat 1 in the cycle
+after that has a turnaround of 2 cycles. With it, a lone clean read is
+answered 18 cycles after its request and a lone corrected read 52 cycles after
+it. The corrected figure is for ``CHIEN_POSITIONS`` = 8, the value the slice is
+built with. Under load a response can also wait for the drain, the response
+buffer and the other banks, within the bound under Requests that meet.
+
 Requests that meet
 ------------------
 
-============================================ ===================================
-Case                                         Outcome
-============================================ ===================================
-A read accepted at the host port after the   Returns the written data. The write
-completion of a write to the same line       reached its slice first, and
-                                             commands leave a slice in order.
-A read and a write to one line both in       Order is free: the read returns
-flight (the write not yet completed)         the old or the new line, never a
-                                             mix.
-A write and a read taken by one slice in     The write's command goes first, so
-the same cycle                               the read returns the new line.
-Two reads with one id                        Both are returned, in either
-                                             order. Ids are carried, not
-                                             checked.
-Responses of different reads                 Order is free between slices and
-                                             within a slice, with the bound
-                                             below.
-A bank of the response buffer written and    Internal: the write goes first and
-read in one cycle                            the read waits a cycle.
-A beat landing in the read queue while a     Internal: the landing beat goes
-drain or correction reads it                 first; the drain waits.
-A register access during a core reset        Completes normally. Control
-                                             registers keep their values.
-                                             Counters read their last copied
-                                             value or 0.
-Isolate set in mid-traffic                   Every handshake with that slice
-                                             stops on both sides; its state is
-                                             kept while the rail is up, and the
-                                             traffic continues without loss
-                                             once isolate is cleared. Requests
-                                             for that slice wait at the host
-                                             port and block the channel.
-============================================ ===================================
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A read accepted at the host port after the completion of a write to the same line
+     - Returns the written data. The write reached its slice first, and commands leave a slice in order.
+   * - A read and a write to one line both in flight (the write not yet completed)
+     - Order is free: the read returns the old or the new line, never a mix.
+   * - A write and a read taken by one slice in the same cycle
+     - The write's command goes first, so the read returns the new line.
+   * - Two reads with one id
+     - Both are returned, in either order. Ids are carried, not checked.
+   * - Responses of different reads
+     - Order is free between slices and within a slice, with the bound below.
+   * - A bank of the response buffer written and read in one cycle
+     - Internal: the write goes first and the read waits a cycle.
+   * - A beat landing in the read queue while a drain or correction reads it
+     - Internal: the landing beat goes first; the drain waits.
+   * - A register access during a core reset
+     - Completes normally. Control registers keep their values. Counters read their last copied value or 0.
+   * - Isolate set in mid-traffic
+     - Every handshake with that slice stops on both sides; its state is kept while the rail is up, and the traffic continues without loss once isolate is cleared. Requests for that slice wait at the host port and block the channel.
 
 Response order has one bound. A slice drains its ready lines in round-robin
 order of their read-queue slots, each bank of the response buffer returns its

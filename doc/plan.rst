@@ -538,15 +538,27 @@ slice clock pins and to the top's own sinks. At a slice clock pin the tree
 counts the slice's insertion delay from the slice timing model, so that
 it balances to the flops inside the slice. The top's sinks that exchange data
 with a slice get the same target. Each slice's ICG sits in the north band
-above the slice's clock pin. The SRAM clock pins are sinks of the register
-tree with no offset of their own, because the flops around each SRAM use it in
-the same cycle.
+above the slice's clock pin. The SRAM clock pins join the register tree after
+it is built, on the leaf net of the nearest register driver of their own
+clock. In the slice they sit on the leaf itself. In the top they hang one
+buffer above it, so that their clock comes 25 ps (FF) to 40 ps (SS) before
+the registers', because their inputs need 50 ps of hold and on the leaf each
+took about five hold buffers.
 
 The tree builder reads the slice's insertion delay from the ``max_clock_tree_path``
-arcs of the slice's timing model (about 320 ps at SS), so it brings each slice
+arcs of the slice's timing model (about 306 ps at SS), so it brings each slice
 clock pin in about that much earlier than the top's registers. With the slices
-in place, flat timing of the routed layouts finds the registers of both levels
-between about 630 and 704 ps at SS.
+in place, flat timing of the routed layouts of release 1.0 finds the bank SRAMs
+at 580 ps and the registers of both levels up to 754 ps at SS.
+
+The tree stage prices every clock wire on M5, but the wires to the south band
+cross the slices on M7 and arrive about 60 ps early. The port registers there
+(the clamps' isolate copies) are balanced after routing: each port register
+whose clock comes more than 30 ps before the mean of the port registers gets a
+buffer in front of its clock pin where its paths have room. In release 1.0 the
+routed design is balanced this way; the sign-off measured 50.8 ps on two
+registers against the bound of 50 ps. Later commits balance on the global
+routes, ahead of hold repair, where the layers of the clock wires are known.
 
 ``clk_csr`` runs at 125 MHz, asynchronous to ``clk_core``. It enters on the
 west edge and clocks ``csr`` at the west end of the north band. The isolate and
@@ -888,6 +900,16 @@ and margins), and the taller north band adds 10.5 um to the height.
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
+The specification's limit is 3% static drop on each rail at 1.25 times peak
+power. Peak is all four subchannels at full rate, half reads, with one line in
+eight corrected. The drops of the two levels add, and the limit is shared as
+0.5% for the slice and 2.5% for the top. Static drop is linear in current,
+so at the peak workload itself the shares are 0.4% and 2.0% (3% / 1.25 =
+2.4%). The sign-off analysis runs at 0.7 V, so the shares are 2.8 mV and
+14 mV. The SRAMs are counted at 3.5 mW for each 64x256, 0.8 mW for each 64x21
+and 0.9 mW for each 64x28, which is 15.6 mW in each slice and 31.6 mW in the
+top.
+
 Bumps are on a 50 um grid. VDDS and VSS bumps stand over the slices only, and
 VDD and VSS bumps over the north band and the east strip, none over the
 keep-out. The grid is centred on the die, 13 columns by 6 rows from
@@ -898,30 +920,152 @@ keep-out takes none. That gives 24 VDDS, 14 VDD and 39 VSS bumps.
 ``flow/bumps.py`` writes the map as the drop analysis's feed points, three
 points on each M9 strap of the bump's net under its pad
 (``signoff/mds_top.sources.toml``, generated, and compared with the build by
-the sign-off). A slice lies under at least two columns and three rows of the
-grid. The slice's grid has rails on M1 and M2, straps on M5 and M6
-and pins on M6, and the top ties those pins from its M8 and M9 straps. Over
-every SRAM of the slice, M5 straps stand 1.08 um apart, so that each M4 supply
-bar of the macro has a via near every point. With the core's 5.4 um pitch alone
-a 64x21, which is 5.5 um wide, met one strap of each net at one end of its
-bars, and the drop analysis, which draws the macro's current at one pin point,
-read 1.66% at it. This macro grid ends at the macro's edge, because a halo
-cuts the core's straps beside it and leaves the rails there without a via. At
-the top the same macro grid left the 64x28s cut off from M8, so the banks'
-SRAMs meet the core's M5 straps only. The top's M8 and M9 straps are 2.0 um
-wide, the widest the layers allow. VDD
-reaches the south band on M8 and M9 straps that cross the slices.
+the sign-off).
 
-The specification's limit is 3% static drop on each rail at 1.25 times peak
-power. Peak is all four subchannels at full rate, half reads, with one line in
-eight corrected. The drops of the two levels add, and the limit is shared as
-0.5% for the slice and 2.5% for the top. Static drop is linear in current,
-and at the peak workload itself the shares are 0.4% and 2.0% (3% / 1.25 =
-2.4%). Most of
-the VDDS drop is in the M8 and M9 straps between the bumps and the slice pins,
-which belong to the top. The top therefore takes the larger share. The SRAMs
-are counted at 3.5 mW for each 64x256, 0.8 mW for each 64x21 and 0.9 mW for each
-64x28, which is 15.6 mW in each slice and 31.6 mW in the top.
+The rail currents follow from the powers of the sign-off runs slice_3 and
+top_2 at the peak workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Power (mW)
+     - Current (mA)
+     - Bumps
+     - Current a bump (mA)
+   * - VDD
+     - 98.5 (31.6 of it in SRAMs)
+     - 141
+     - 14
+     - 10.1
+   * - VDDS
+     - 4 x 54.7
+     - 313
+     - 24
+     - 13.0
+   * - VSS
+     - 317
+     - 453
+     - 39
+     - 11.6
+
+The resistances come from the kit's wire and via values (``setRC.tcl``): a
+wire's resistance per micron at its minimum width gives its sheet resistance.
+M8 and M9 have no value in the kit, and are taken like M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Ohm per square
+     - Via
+     - Ohm per cut
+   * - M1, M2
+     - 1.27, 0.83
+     - V1, V2, V3
+     - 17.2
+   * - M3, M4
+     - 0.65, 0.49
+     - V4, V5
+     - 11.8
+   * - M5, M6, M7
+     - 0.46, 0.38, 0.40
+     - V6, V7
+     - 8.2
+   * - M8, M9
+     - 0.40
+     - V8
+     - 6.3
+
+The 18 nm rails are the weakest part of either grid. M1 and M2 together
+give 28 ohm/um, so a leaf clock buffer's 20 uA costs 0.5 mV for every micron of
+rail to the nearest via stack. Both levels therefore stand their M5 straps
+2.7 um apart, and no cell sits more than 1.35 um of rail from a stack. The
+slice's first grid had them 5.4 um apart, and its drop of 0.48% (run slice_3)
+sat at such cells. Each stack from M2 to M5 has one cut a layer (46 ohm).
+
+In the slice, M6 straps 5.4 um apart are the pins, and the drop analysis
+feeds them whole. Over every SRAM of the slice, M5 straps stand 1.08 um
+apart, so that each M4 supply bar of the macro has a via near every point; the
+macro grid ends at the macro's edge, because a halo would cut the core's
+straps beside it.
+
+The top's M8 and M9 carry no signals, so their straps are 2.0 um wide (the
+deck's maximum) with the 1.0 um spacing that wide metal needs. M8 runs east to
+west like the rows, so its nets follow the regions. Over the slices three
+straps in eight are VDDS, four VSS and one VDD, which feeds the cells of the
+channels; the south band alternates VDD and VSS. In the north band a pair of
+VDD and VSS straps stands every 12 um. Every M5 strap meets every M8 strap of
+its net in a stack of two cuts a via (14.1 ohm), and the M6 pad of each stack
+blocks M6 tracks, which carry the band's buses. Pairs every 6 um overflowed the
+band's M6 by 1,000 to 1,900 tracks at global route, and so did three cuts a via.
+M9 runs north to south over both regions and carries VDD, VSS and VDDS in
+equal shares, one strap of each net every 9 um. Over the slices, M7 straps
+0.544 um wide and 5.4 um apart take VDDS and VSS from M8 down to the slice's
+M6 pins. The banks' SRAMs meet the core's M5 straps with their M4 bars; M5
+straps of their own over the SRAMs, with their stacks, blocked the M6 tracks
+that cross the banks.
+
+The drop of each part of the top's VDD path in the north band follows. The
+band draws 95.6 mA of logic current over about 43,300 um2 outside its SRAMs,
+2.2 uA/um2 on average and about three times that in the banks' channels,
+where the banks' registers and the drain clamps sit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Current
+     - Resistance
+     - Drop (mV), band
+     - Drop (mV), bank channel
+   * - Rail to the nearest stack, 1.35 um, with a 20 uA clock buffer
+     - 0.6 uA/um and 20 uA
+     - 28 ohm/um
+     - 0.8
+     - 0.8
+   * - Stack M2 to M5, next to that buffer
+     - 22 uA
+     - 46 ohm
+     - 1.0
+     - 1.0
+   * - M5 strap between M8 straps 12 um apart, fed from both ends
+     - 71 uA a segment (band)
+     - 3.9 ohm/um
+     - 0.4
+     - 1.2
+   * - Stack M5 to M8, two cuts a via
+     - 71 uA (band)
+     - 14.1 ohm
+     - 1.0
+     - 3.0
+   * - M8 strap between M9 straps 9 um apart
+     - 26 uA/um (band)
+     - 0.2 ohm/um
+     - 0.05
+     - 0.15
+   * - Spreading in M8 and M9 from a bump (17% and 22% cover, 2.1 ohm/sq,
+       3 feed points on about 4 um, 36 um to the next bump)
+     - 10.1 mA
+     - 0.56 ohm
+     - 5.7
+     - 5.7
+   * - Sum
+     -
+     -
+     - 8.9, 1.3%
+     - 11.9, 1.7%
+
+Under a 64x256, 12 straps of each net cross the 61 bars, and each carries
+0.4 mA to stacks 12 um apart, which adds about 2 mV. The VDDS path of the top
+adds, to the slice's own 0.36%, the M7 straps (0.1 mV), the M6 to M7 vias
+(0.3 mV) and the spreading from a bump in 25% M8 and 22% M9 cover (13.0 mA,
+1.7 ohm/sq, 41 um to the next bump, 6.4 mV), 1.0% in all. VSS carries the sum
+of both supplies through 39 bumps, with the same spreading as VDDS over the
+slices and as VDD over the band. The bank channels leave the least margin.
+The first grid of the top had M8 and M9 straps 2 um wide every 20 um, M5
+straps every 10.8 um and the banks' SRAMs on those M5 straps only, and read
+12.5% VDD, 13.6% VSS and 4.33% VDDS (run top_2).
 
 Outlines at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1138,7 +1282,10 @@ clock tree's insertion delay is neither spent nor credited.
      - Flops at both ends, repeaters on M4 and M6, M7 down to the slice pins
 
 The slice is signed off alone against the budgets below, each used as both
-the input and the output delay of its ports. Its memory side gets the
+the input and the output delay of its ports. The top side's data ports get
+600 ps, because the top's wires to a slice run up to 200 um through the north
+band, and the slice keeps its request and response registers beside those
+pins. Its memory side gets the
 specification's 450 ps plus 120 ps for the top's clamp or gate and port
 buffer. The top keeps its own memory-side budget of 520 ps from the slice flop
 to the port.
@@ -1152,7 +1299,11 @@ to the port.
    * - Memory side
      - 570 ps (450 + 120)
      - 1000 - 570 - 30 = 400 ps
-   * - Top side, including ``ecc_enable``, ``rst_n`` and the scan ports
+   * - Top side requests, drain and status (``wr_*``, ``rd_*``, ``rsp_*``,
+       ``idle``, ``ev_*``), but ``rsp_ready``
+     - 600 ps
+     - 1000 - 600 - 30 = 370 ps
+   * - ``rsp_ready``, ``ecc_enable``, ``rst_n`` and the scan ports
      - 400 ps
      - 1000 - 400 - 30 = 570 ps
 
