@@ -39,3 +39,23 @@ slice-6,mds_slice,route,51.3,0.0,12.8,34,0,16237,2026-12-21,macro grid ends at t
 top-11,mds_top,route,-27.4,-914.0,0.1,1594,0,145154,2026-12-20,first routed top with slice-5 views; routed repair to -25.5 ps and hold +10.2 ps; sign-off top_1: setup -34.0 ps (151 endpoints; slice 3 ready to wr_main); slew 4.4 ns on the test_mode net; IR 11.7% VDD and 12.7% VSS; 333 M6.W.2 markers; clock slew 86.7 ps at TT
 top-12,mds_top,global_route,-245.4,-115689.9,-158.5,2704,,,2026-12-20,grid study: M5 straps 5.4 um and M8 straps 10 um apart; global route overflowed by 2704 tracks and missed setup by 245 ps; stopped and not kept
 top-13,mds_top,route,-31.0,-6078.8,-4.9,113,0,145703,2026-12-21,slice-6 views; M8/M9 2.0 um; six rows of cuts in the M5 to M8 stacks; hold repair stopped at its buffer limit (11610) after the tree; three routed repairs gave -115.8, -254.8 and -253.3 ps and were not kept; sign-off top_2
+slice-7,mds_slice,route,32.4,0.0,10.8,96,0,16187,2026-12-21,M5 straps 2.7 um apart; sign-off ir alone: 0.356% VDDS and 0.327% VSS; whole runs slice_4 (fails record alone) and slice_5
+top-14,mds_top,global_route,-418.1,-30752.3,9.6,4835,,,2026-12-21,grid study: M5 2.7 um; M8 pairs every 6 um; SRAM straps 2.16 um with stacks; M7 2.7 um; stopped and not kept
+top-15,mds_top,place,-144.0,,,1679,,,2026-12-21,grid study at placement: as top-14 with two cuts a via and M7 5.4 um (route check)
+top-16,mds_top,place,-147.0,,,70,,,2026-12-21,grid study at placement: M5 5.4 um; no SRAM straps; drop estimate VDD 2.48%
+top-17,mds_top,place,,,,1405,,,2026-12-21,grid study at placement: M5 2.7 um with SRAM straps 10.8 um
+top-18,mds_top,place,,,,145,,,2026-12-21,grid study at placement: M5 2.7 um; M8 pairs every 12 um in the band; two cuts; kept (drop estimate VDD 2.02%)
+top-19,mds_top,place,,,,1176,,,2026-12-21,grid study at placement: as top-18 with three cuts a via
+top-20,mds_top,place,,,,1321,,,2026-12-21,grid study at placement: as top-18 with six cuts a via
+top-21,mds_top,route,,,,1354,1254,,2026-12-21,kept grid with the slices' macro grid at their edge: 1254 router violations along the slices' north edges; halo restored
+top-22,mds_top,route,-7.2,-29.5,-8.9,446,0,,2026-12-21,halo 2 um; SRAM clocks one buffer above the leaf (4245 hold buffers); test_mode net still unbuffered
+top-23,mds_top,route,-26.6,-2665.4,7.9,1508,0,145250,2026-12-21,test_mode tree estimated and held (5861 hold buffers); routed repair: -113.9 ps and 10561 nets rerouted; not kept
+top-24,mds_top,route,-26.2,-2615.5,7.9,1508,0,145250,2026-12-21,routed top-23 with the clock balance of 3 port registers only; sign-off top_3
+slice-7,mds_slice,signoff,44.5,0.0,11.2,96,0,16187,2026-12-21,make signoff on a clean checkout before the balance on global routes (same layout as before): sign-off slice_6 SIGNOFF PASS
+top-24,mds_top,signoff,7.2,0.0,1.4,1508,0,145250,2026-12-21,make signoff on a clean checkout before the balance on global routes (same layout as before): sign-off top_3 open on ir (VDD 3.162% and VSS 3.567%) and clocks (port skew 50.8 ps); flat timing -29.1 ps at SS
+top-25,mds_top,route,-29.2,-2552.5,8.2,1508,0,,2026-12-21,port registers balanced on the global routes with 30 ps of hold room at their inputs: 8 of 48 delayed and 40 still early; not kept
+top-26,mds_top,route,-24.5,-931.8,7.2,1508,0,145156,2026-12-21,port registers balanced on the global routes ahead of hold repair: all 48 delayed; clamp hold buffers 810 to 429; none early on the extracted wires
+slice-8,mds_slice,route,48.2,0.0,12.1,57,0,16253,2026-12-21,output port buffers at their pins: model check within 8.2 ps (1.6%) at SS on every arc; taken back after top-27
+top-27,mds_top,route,-132.5,-4812.4,9.8,1041,0,145216,2026-12-21,slice-8 views with the balance of top-26: slice 3's tag-mismatch event to the register block across the die; not kept
+top-26,mds_top,signoff,4.2,0.0,2.7,1508,0,145156,2026-12-21,sign-off top_4 limited to clocks slack and electrical: port skew 20.6 ps at SS (0 of 1881 over); flat timing -27.1 ps at SS and hold +1.4 ps at FF
+top-26,mds_top,signoff,4.2,0.0,2.7,1508,0,145156,2026-12-21,whole sign-off top_5 with the slice of slice_6: SIGNOFF OPEN on ir alone (VDD 3.161% and VSS 3.569%); 30 checks passed
