@@ -201,7 +201,17 @@ def read_model(path, corner):
                 if len(tables) != 2:
                     raise LibertyError(f"line {timing.line}: {name} arc without both edges")
                 arcs[name] = [tables[table_name] for table_name in table_names]
-        pins[group.args[0]] = (group.attributes.get("direction"), arcs)
+        # A timing tool adds the pin's own capacitance, the slice's wire to its port buffer, to
+        # the load that it looks the output tables up at
+        caps = {}
+        for edge in ("rise", "fall"):
+            value = group.attributes.get(f"{edge}_capacitance", group.attributes.get("capacitance", "0"))
+            try:
+                caps[edge] = float(value)
+            except (TypeError, ValueError):
+                raise LibertyError(f"line {group.line}: {edge} capacitance {value!r} of "
+                                   f"{group.args[0]} is not a number") from None
+        pins[group.args[0]] = (group.attributes.get("direction"), arcs, caps)
     return pins
 
 
@@ -261,10 +271,11 @@ def main():
         if port not in pins:
             missing.append(f"{port}: not in the Liberty file")
             continue
-        arcs = pins[port][1]
-        point = {"related_pin_transition": slew, "constrained_pin_transition": slew,
-                 "input_net_transition": slew, "total_output_net_capacitance": load}
+        direction, arcs, caps = pins[port]
         for edge, flat in zip(("rise", "fall"), flat_values):
+            output_load = load + (caps[edge] if direction == "output" else 0.0)
+            point = {"related_pin_transition": slew, "constrained_pin_transition": slew,
+                     "input_net_transition": slew, "total_output_net_capacitance": output_load}
             model = arcs[kind][("rise", "fall").index(edge)].at(point) if kind in arcs else None
             if model is None and flat is None:
                 continue
@@ -281,7 +292,8 @@ def main():
 
     # Write every difference, and the largest of each class
     with open(options.report, "w") as report:
-        report.write(f"corner {options.corner}, liberty {options.liberty}, load {load:g} fF\n")
+        report.write(f"corner {options.corner}, liberty {options.liberty}, load {load:g} fF "
+                     f"outside each output, looked up with the output pin's own capacitance\n")
         report.write(f"limit: over {LIMIT_PS:g} ps and over {LIMIT_SHARE:.0%} of the flat figure\n\n")
         report.write(f"{'class':<11}{'slew':>6}  {'arcs':>5}  {'over':>5}  {'largest':>9}  "
                      f"{'liberty':>9}  {'flat':>9}  port\n")
