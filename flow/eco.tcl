@@ -49,11 +49,24 @@ foreach port [$block getBTerms] {
 }
 puts "eco: [llength $bare_ports] ports without a buffer: $bare_ports"
 
+# Find the hold buffers on paths that miss setup where every path through them has hold to spare
+source [file dirname [info script]]/hold_recovery.tcl
+set excess {}
+if {[info exists hold_recovery_margin]} {
+    set excess [excess_hold_chains $hold_recovery_margin]
+    set count 0
+    foreach entry $excess {
+        lassign $entry chain setup hold delay
+        incr count [llength $chain]
+    }
+    puts "eco: $count hold buffers in [llength $excess] chains on paths that miss setup, with hold to spare"
+}
+
 # Stop here when the routed design meets setup, hold and slew at both corners, its port registers
 # are balanced and its ports buffered, or where the level takes its routed design as it is
 set repair [expr {![info exists eco_repair] || $eco_repair}]
 set met [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $slews == 0}]
-if {[llength $early_pins] == 0 && [llength $bare_ports] == 0 && (!$repair || $met)} {
+if {[llength $early_pins] == 0 && [llength $bare_ports] == 0 && [llength $excess] == 0 && (!$repair || $met)} {
     puts "eco: nothing to repair, or no repair asked for"
     write_db $::env(STAGE_OUT)
     file copy -force [file rootname $::env(STAGE_IN)].spef [file rootname $::env(STAGE_OUT)].spef
@@ -71,6 +84,38 @@ foreach inst [$block getInsts] {
 
 # Delay the early port registers by one buffer between their leaf net and their clock pins
 delay_clock_pins eco $early_pins
+
+# Take out the hold buffers that the routed design no longer needs. The nets around each chain join
+# into one, so the instances on them are noted now and their nets routed again below.
+set joined {}
+set names {}
+foreach entry $excess {
+    lassign $entry chain setup hold delay
+    foreach cell $chain {
+        foreach pin [get_pins -of_objects [get_cells $cell]] {
+            foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+                set other_cell [get_full_name [$other instance]]
+                if {$other_cell ni $chain} { dict set joined $other_cell 1 }
+            }
+        }
+        lappend names $cell
+    }
+    puts "eco: chain of [llength $chain] hold buffers taken out, setup [format %.1f $setup] ps,\
+          hold [format %.1f [dict get $hold slow]] and [format %.1f [dict get $hold fast]] ps against\
+          [format %.1f [dict get $delay slow]] and [format %.1f [dict get $delay fast]] ps of delay at the\
+          slow and fast corners: [lindex $chain 0]"
+}
+if {[llength $names]} {
+    # remove_buffers with no names would take out every buffer of the design
+    set count_before [llength [$block getInsts]]
+    remove_buffers {*}$names
+    set removed [expr {$count_before - [llength [$block getInsts]]}]
+    if {$removed > [llength $names]} {
+        error "eco: [llength $names] hold buffers named for removal, $removed cells removed"
+    }
+    set kept [lmap name $names { expr {[$block findInst $name] eq "NULL" ? [continue] : $name} }]
+    puts "eco: $removed hold buffers taken out; kept by the resizer: $kept"
+}
 
 # Buffer the bare ports
 set port_buffer BUFx4_ASAP7_75t_R
@@ -96,6 +141,16 @@ foreach inst [$block getInsts] {
     if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
         continue
     }
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach name [dict keys $joined] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
     foreach pin [$inst getITerms] {
         set net [$pin getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {

@@ -22,3 +22,7 @@ set port_skew_target {clk_core 30}
 set balance_setup_room 60
 set balance_hold_room 30
 set clock_balance_buffer BUFx2_ASAP7_75t_R
+
+# Hold buffers on paths that miss setup come out on the routed design where every path through them
+# keeps this much hold slack beyond their delay
+set hold_recovery_margin 15
