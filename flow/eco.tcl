@@ -49,17 +49,18 @@ foreach port [$block getBTerms] {
 }
 puts "eco: [llength $bare_ports] ports without a buffer: $bare_ports"
 
-# Find the hold buffers on paths that miss setup where every path through them has hold to spare
+# Find the hold buffers on paths near or past their setup limit where every path through them has hold
+# to spare
 source [file dirname [info script]]/hold_recovery.tcl
 set excess {}
 if {[info exists hold_recovery_margin]} {
-    set excess [excess_hold_chains $hold_recovery_margin]
+    set excess [excess_hold_chains $hold_recovery_margin $hold_recovery_setup_room]
     set count 0
     foreach entry $excess {
         lassign $entry chain setup hold delay
         incr count [llength $chain]
     }
-    puts "eco: $count hold buffers in [llength $excess] chains on paths that miss setup, with hold to spare"
+    puts "eco: $count hold buffers in [llength $excess] chains on paths within $hold_recovery_setup_room ps of missing setup, with hold to spare"
 }
 
 # Stop here when the routed design meets setup, hold and slew at both corners, its port registers

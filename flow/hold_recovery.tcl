@@ -1,9 +1,10 @@
 # Hold buffers that the routed design no longer needs
 
 # Group the hold repair's buffers into chains, a chain being the buffers that feed one another. On
-# each chain that lies on a path that misses setup, choose the buffers that can come out with hold
-# still met at both corners, and return them with the chain's slacks and the delay they take out.
-proc excess_hold_chains {margin} {
+# each chain that lies on a path with less setup slack than the room given, choose the buffers that
+# can come out with hold still met at both corners, and return them with the chain's slacks and the
+# delay they take out.
+proc excess_hold_chains {margin setup_room} {
     global block
     set members {}
     foreach inst [$block getInsts] {
@@ -68,7 +69,7 @@ proc excess_hold_chains {margin} {
             }
             lappend buffers [list $cell {*}$cell_delays]
         }
-        if {!$single || $setup >= 0} continue
+        if {!$single || $setup >= $setup_room} continue
         set hold {}
         foreach corner {slow fast} {
             set worst 1e30

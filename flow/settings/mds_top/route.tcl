@@ -23,6 +23,8 @@ set balance_setup_room 60
 set balance_hold_room 30
 set clock_balance_buffer BUFx2_ASAP7_75t_R
 
-# Hold buffers on paths that miss setup come out on the routed design where every path through them
-# keeps this much hold slack beyond their delay
+# Hold buffers on paths with less setup slack than the room come out on the routed design where every
+# path through them keeps the margin of hold slack beyond twice their delay. The room covers the few
+# ps by which the sign-off's extraction differs from the flow's.
 set hold_recovery_margin 15
+set hold_recovery_setup_room 10
