@@ -17,7 +17,7 @@ Outline and pins
 ----------------
 
 The outline was frozen with the RTL. Figures are from the design
-specification's outlines, which the layouts of runs ``slice_6`` and ``top_3``
+specification's outlines, which the layouts of runs ``slice_7`` and ``top_6``
 keep.
 
 ============= ====================== ==========================================
@@ -72,7 +72,7 @@ Bumps are on a 50 um grid of 13 columns and 6 rows, centred on the die from
 only, VDD and VSS bumps over the north band and the east strip, and supply and
 ground alternate as on a chess board. VSS is the ground of both domains and is
 joined in metal. The map below gives the rail of each site, north at the top.
-Figures from the bump map that run ``top_3`` was signed off with
+Figures from the bump map that run ``top_6`` was signed off with
 (``signoff/mds_top.sources.toml``, written by ``make bumps``).
 
 ======== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
@@ -116,7 +116,7 @@ and the top holds every valid and ready that it drives into the slice low, so
 no handshake completes on one side only. A four-state simulation of the final
 netlists, with every slice output unknown after isolation, shows no top output
 or always-on flop unknown (``make check-isolation`` on the layouts of runs
-``slice_6`` and ``top_3``, with all four slices and with slice 0 alone off).
+``slice_7`` and ``top_6``, with all four slices and with slice 0 alone off).
 
 The rail must follow the register steps given in Ortolan-MDS interfaces,
 section Power-down and power-up:
@@ -138,19 +138,19 @@ Clocks
 registers and, through each slice's clock gate, to the registers inside the
 slices. ``clk_csr`` (125 MHz, asynchronous to ``clk_core``) enters on the west
 edge and clocks the register block only. Both run at 10 ns in ``shift``.
-Figures from flat timing of the layouts of runs ``slice_6`` and ``top_3``
-(derates included), and from the sign-off run ``top_3`` (mean arrival and
+Figures from flat timing of the layouts of runs ``slice_7`` and ``top_6``
+(derates included), and from the sign-off run ``top_6`` (mean arrival and
 port skew, without derates), in ps from the clock port.
 
 ============ ======= ========================================= ===============
 Clock        Corner  Insertion delay                           Mean arrival,
                                                                port skew
 ============ ======= ========================================= ===============
-``clk_core`` SS      580 at the bank SRAMs to 754 at the       685; 1,881 port
-                     registers of both levels                  registers, 2 of
-                                                               them 50.8 early
-``clk_core`` FF      318 to 424, SRAMs included                372; 21.8
-``clk_csr``  SS      149 to 176                                162; 1.9
+``clk_core`` SS      580 at the bank SRAMs to 751 at the       685; 1,881 port
+                     registers of both levels                  registers, 20.6
+                                                               at most
+``clk_core`` FF      318 to 422, SRAMs included                371; 12.0
+``clk_csr``  SS      149 to 176                                162; 2.0
 ============ ======= ========================================= ===============
 
 Clock your registers on each interface at the block's mean arrival, about
@@ -173,16 +173,15 @@ was written from the routed slice, and you need to know the following:
   uncertainty on the clock and let your own tree drive the pin.
 * Its ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs give the
   slice's insertion delay, which the top's tree balances against.
-* Its clock-to-output arcs leave out the wire between a port buffer and its
-  pin inside the slice. That costs about 2 ps on the median output at SS, and
-  up to 14.2 ps at SS, 9.6 at TT and 6.9 at FF on the outputs with the most
-  wire between buffer and pin (bits of ``rsp_data`` and ``wdata_data``, and
-  ``wpull_ready``). Setup from those pins is that much optimistic, and hold
-  that much pessimistic.
+* Each output pin's capacitance is the slice's own wire from the port buffer
+  to the pin. Your timing tool adds it to your load when it looks the
+  clock-to-output and slew tables up, as OpenSTA does; a tool that does not
+  would read those arcs up to 14 ps early at SS.
 
 ``make check-model`` compares every boundary arc of the models with the routed
-slice timed flat. Figures from that check on the views of run ``slice_6``, in
-ps at an ideal clock edge and 10 fF: the model's insertion delay, and the
+slice timed flat, each output looked up at 10 fF outside plus its pin's
+capacitance. Figures from that check on the views of the layout of flow run
+``slice-7``, in ps at an ideal clock edge: the model's insertion delay, and the
 largest differences, model less flat.
 
 ================================ ========== ========== ==========
@@ -191,9 +190,9 @@ Arc                              SS         TT         FF
 Insertion delay, late            305.7      221.1      172.6
 Insertion delay, early           283.2      186.2      148.1
 Largest setup or hold difference -2.3       -2.3       -2.3
-Largest clock-to-output          -14.2      -9.6       -6.9
+Largest clock-to-output          +1.0       +0.5       +0.6
 difference
-Arcs over the limit of 5 ps and  41         31         24
+Arcs over the limit of 5 ps and  0          0          0
 2%, of 13,008
 ================================ ========== ========== ==========
 
@@ -243,7 +242,7 @@ Scan
 The block has 41 chains. The placement stage writes each level's chain order
 to ``scan_chains.txt`` beside its database. Chain lengths are from the design
 specification, section Scan. The netlist scan shift checks on the layouts of
-runs ``slice_6`` and ``top_3`` shifted all 41 chains, 41,412 flops, in the
+runs ``slice_7`` and ``top_6`` shifted all 41 chains, 41,412 flops, in the
 order stitched.
 
 =================== ============= ========== ================================
@@ -295,31 +294,31 @@ at every corner.
 Open items
 ----------
 
-Figures from the sign-off runs ``slice_6`` and ``top_3`` of release 1.0, the
-flat timing and the model check on their layouts, as listed in
-``signoff/pending``.
+Figures from the sign-off runs ``slice_7`` and ``top_6`` of release 1.0 and
+the flat timing of their layouts, as listed in ``signoff/pending``.
 
 =========================== =========================== =======================
 Item                        Figure                      Run
 =========================== =========================== =======================
-Top static drop, VDD        3.162% against 2% at peak,  ``top_3``
+Top static drop, VDD        3.161% against 2% at peak,  ``top_6``
                             at the banks' 64x28 SRAMs;
                             cells at most 2.26%
-Top static drop, VSS        3.567% against 2% at peak,  ``top_3``
+Top static drop, VSS        3.569% against 2% at peak,  ``top_6``
                             at the banks' 64x28 SRAMs;
                             cells at most 2.01%
-Port register skew          50.8 ps against 50 ps at    ``top_3``
-                            SS, 2 of 1,881 registers
-                            (south clamp copies)
-Flat timing                 setup -29.1 ps at SS on     ``slice_6`` with
-                            memory write data outputs;  ``top_3``
-                            hold +1.0 ps at FF
-Slice clock-to-output       up to 14.2 ps short at SS,  ``slice_6`` views
-in the timing model         41 of 13,008 arcs over
+Flat timing                 setup -27.1 ps at SS on     ``slice_7`` with
+                            memory write data outputs;  ``top_6``
+                            hold +1.4 ps at FF
 =========================== =========================== =======================
 
+The sign-off times the top's outputs with the late clock arrival at the port
+budgets' reference register, and passes them (+4.2 ps at SS); flat timing
+takes the early arrival, as the router does, and finds the write-data outputs
+short. Until that is closed, leave those outputs 27 ps of margin on your side
+of the budget.
+
 The sum of the levels' drops on VDDS is 2.20% at peak (2.76% at 1.25 times
-peak), within the specification's 3%; on VSS it is 3.89% (4.87%), and VDD
+peak), within the specification's 3%; on VSS it is 3.90% (4.87%), and VDD
 reads 3.16% (3.95%). The run record "Static IR drop of both rails at both
 levels" gives each rail, and the drop maps.
 

@@ -549,16 +549,17 @@ The tree builder reads the slice's insertion delay from the ``max_clock_tree_pat
 arcs of the slice's timing model (about 306 ps at SS), so it brings each slice
 clock pin in about that much earlier than the top's registers. With the slices
 in place, flat timing of the routed layouts of release 1.0 finds the bank SRAMs
-at 580 ps and the registers of both levels up to 754 ps at SS.
+at 580 ps and the registers of both levels up to 751 ps at SS.
 
 The tree stage prices every clock wire on M5, but the wires to the south band
 cross the slices on M7 and arrive about 60 ps early. The port registers there
-(the clamps' isolate copies) are balanced after routing: each port register
+(the clamps' isolate copies) are balanced on the global routes, ahead of hold
+repair, where the layers of the clock wires are known: each port register
 whose clock comes more than 30 ps before the mean of the port registers gets a
-buffer in front of its clock pin where its paths have room. In release 1.0 the
-routed design is balanced this way; the sign-off measured 50.8 ps on two
-registers against the bound of 50 ps. Later commits balance on the global
-routes, ahead of hold repair, where the layers of the clock wires are known.
+buffer in front of its clock pin. The ECO stage checks the balance again on
+the extracted wires. In release 1.0 all 48 copies are balanced so, and the
+sign-off measured 20.6 ps of port-register skew at SS against the bound of
+50 ps.
 
 ``clk_csr`` runs at 125 MHz, asynchronous to ``clk_core``. It enters on the
 west edge and clocks ``csr`` at the west end of the north band. The isolate and

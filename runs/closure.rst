@@ -123,18 +123,18 @@ of them in front of the clamp gates on the worst path of the routed top. With
 the balance ahead of that repair, and the registers' own inputs left to it,
 all 48 early registers got a clock buffer.
 
-=================================================== ============= =============
-Figure (flow, SS and FF)                             ``top-24``    ``top-26``
-=================================================== ============= =============
-Early port registers on the global routes            48            48, all
-                                                                   delayed
-Hold at FF on the global routes, before repair       -1,655 ps TNS -501 ps TNS
-Hold buffers in the clamps                           810           429
-Early port registers on the extracted wires          48 (3         0
+==================================================== ============== =============
+Figure (flow, SS and FF)                             ``top-24``     ``top-26``
+==================================================== ============== =============
+Early port registers on the global routes            48             48, all
+                                                                    delayed
+Hold at FF on the global routes, before repair       -1,655 ps TNS  -501 ps TNS
+Hold buffers in the clamps                           810            429
+Early port registers on the extracted wires          48 (3          0
                                                      delayed)
-Routed setup at SS (flow extraction)                 -26.2 ps      -24.5 ps
-Routed hold at FF (flow extraction)                  +7.9 ps       +7.2 ps
-=================================================== ============= =============
+Routed setup at SS (flow extraction)                 -26.2 ps       -24.5 ps
+Routed hold at FF (flow extraction)                  +7.9 ps        +7.2 ps
+==================================================== ============== =============
 
 A first try (``top-25``) kept the routed stage's hold room of 30 ps at the
 registers' inputs; only 8 of the 48 had it, 40 stayed early and setup went
@@ -144,29 +144,25 @@ Slice timing model
 ------------------
 
 ``make check-model`` compares the slice's Liberty with the routed slice at
-each corner. On the views of ``slice-7`` it failed at every corner: the
-model's clock-to-output was up to 14.2 ps short at SS on 41 of 13,008 arcs
-(31 at TT, 24 at FF), all outputs whose port buffer stood up to 20 um inside
-the slice. The model takes the load on the port buffer as the top's load
-alone, so the slice's own wire between the buffer and the pin drops out
-(``runs/timing_model_check.rst``). The placement stage now stands each output's
-port buffer at its pin and holds it there, because the timing repairs of the
+each corner. On the views of ``slice-7`` its first version failed at every
+corner: the model's clock-to-output read up to 14.2 ps short at SS on 41 of
+13,008 arcs (31 at TT, 24 at FF), all outputs whose port buffer stood up to
+20 um inside the slice. That reading took the model to drop the slice's own
+wire between the buffer and the pin, and the first attempt stood each output's
+port buffer at its pin and held it there, because the timing repairs of the
 tree stage had moved the buffers back inside.
 
 ================================== ============== ==============
 Figure                             ``slice-7``    ``slice-8``
 ================================== ============== ==============
-Model check, largest difference    -14.23 ps SS   -8.17 ps SS
-                                   -9.57 ps TT    -5.76 ps TT
+Model check (first version),       -14.23 ps SS   -8.17 ps SS
+largest difference                 -9.57 ps TT    -5.76 ps TT
                                    -6.94 ps FF    -4.56 ps FF
 Arcs over the limit (SS, TT, FF)   41, 31, 24     0, 0, 0
 Routed setup at SS (flow)          +32.4 ps       +48.2 ps
 Routed hold at FF (flow)           +10.8 ps       +12.1 ps
 Global-route overflow (tracks)     96             57
 ================================== ============== ==============
-
-The limit is 5 ps and 2% of the flat figure; the largest difference left,
-on ``wdata_data[132]``, is 1.6%.
 
 The top built on the views of ``slice-8`` (``top-27``, with the balance
 above) then missed setup by 132.5 ps at SS on the flow's extraction, against
@@ -177,7 +173,18 @@ up to 155 ps; the next ones are host write data into ``request_dist``, as in
 the first pass. The new views change the top's synthesis and placement as a
 whole, so this run alone does not tell how much of the loss the later
 clock-to-output caused and how much the new placement. The change was taken
-back for this release, and the model check stays open with the cause above.
+back.
+
+The cause then turned out to lie in the check. The model gives each output
+pin the capacitance of the slice's wire from its port buffer (5.045 fF on
+``rsp_data[194]``), and a timing tool adds that to the outside load when it
+looks the clock-to-output tables up: OpenSTA's ``report_dcalc`` on the slice's
+SS model with 10 fF outside reads the table at 15.045 fF, 486.24 ps, against
+486.05 ps in the flat slice. The check had looked the tables up at 10 fF. Looked
+up as a timing tool does, the views of ``slice-7`` pass at every corner, every
+clock-to-output within 1.1 ps and every input check within 2.4 ps (the record
+"Timing model check"). The slice keeps its layout, and the model check is no
+longer open.
 
 Routed repair
 -------------
@@ -192,42 +199,131 @@ Where the classes stand
 
 ``make signoff`` on a clean checkout of the flow before the balance on the
 global routes (the first release candidate) gave the slice's sign-off
-``slice_6`` and the top's ``top_3``. Before are the figures of the first full pass.
+``slice_6`` and the top's ``top_3``. The balance on the global routes
+(``top-26``, ``flow/clock_balance.tcl``) came after that run. A sign-off run of
+its layout limited to clocks, slack and electrical (``top_4``) passed them
+all, and a whole sign-off run of it (``top_5``, with the slice of ``slice_6``)
+gave SIGNOFF OPEN on the static drop alone.
 
-========================== ============================ ============================ ========
-Class                      Before (``slice_3``,         After (``slice_6``,          State
-                           ``top_2``)                   ``top_3``)
-========================== ============================ ============================ ========
-Slice static drop          0.482% VDDS, 0.519% VSS      0.356% VDDS, 0.327% VSS      met
-Top static drop            12.5% VDD, 13.6% VSS,        3.162% VDD, 3.567% VSS,      open
-                           4.33% VDDS                   1.848% VDDS
-Top setup at SS            -45.1 ps, 928 endpoints      +7.2 ps                      met
-Top hold at FF             -4.2 ps, 11,610 hold         +1.4 ps, 4,245 to 5,861      met
-                           buffers (limit)              hold buffers
-Top slew                   3.2 ns on ``test_mode``      within every limit           met
-Port-register skew         54 ps, 8 registers           50.8 ps, 2 registers         open
-Levels                     fail                         pass                         met
-Flat timing at SS, FF      -36.3 ps setup, -4.9 ps      -29.1 ps setup, +1.0 ps      open
-                           hold                         hold
-Slice timing model         not in ``make checks``       14.2 ps short, 41 arcs       open
-========================== ============================ ============================ ========
+Release 1.0 is ``make signoff`` on a clean checkout of commit f055f77 (the
+record "Release 1.0"), which built the layouts of ``slice-7`` and ``top-26``
+again and gave the sign-off runs ``slice_7`` and ``top_6``. The ECO stage's
+hold recovery came after it (``top-32``, below); its layout was run through
+slack and electrical only (``top_7``) and through the own checks. Before are
+the figures of the first full pass.
 
-The balance on the global routes (``top-26``, ``flow/clock_balance.tcl``) came
-after that run. A sign-off run of its layout limited to clocks, slack and electrical
-(``top_4``) passed them all: port-register skew 20.6 ps at SS with none of
-the 1,881 registers over, setup +4.2 ps at SS and hold +2.7 ps at FF. Flat
-timing of the same layout reads -27.1 ps at SS and +1.4 ps of hold at FF.
-A whole sign-off run of the layout (``top_5``, with the slice of ``slice_6``)
-gave SIGNOFF OPEN on the static drop alone (VDD 3.161%, VSS 3.569%), with 30
-checks passed, DRC, LVS, clocks and the levels among them, +4.2 ps of setup at
-SS, +2.7 ps of hold at FF and 20.6 ps of port-register skew. Its check of the
-levels read the slice's run ``slice_6``, whose GDS and RTL are the same.
+========================== ======================== ======================== ======================== ========
+Class                      Before (``slice_3``,     First candidate          Release 1.0              State
+                           ``top_2``)               (``slice_6``, ``top_3``) (``slice_7``, ``top_6``)
+========================== ======================== ======================== ======================== ========
+Slice static drop          0.482% VDDS, 0.519% VSS  0.356% VDDS, 0.327% VSS  0.356% VDDS, 0.327% VSS  met
+Top static drop            12.5% VDD, 13.6% VSS,    3.162% VDD, 3.567% VSS,  3.161% VDD, 3.569% VSS,  open
+                           4.33% VDDS               1.848% VDDS              1.848% VDDS
+Top setup at SS            -45.1 ps, 928 endpoints  +7.2 ps                  +4.2 ps (``top_7``:      met
+                                                                             +16.6 ps)
+Top hold at FF             -4.2 ps, 11,610 hold     +1.4 ps                  +2.7 ps (``top_7``:      met
+                           buffers (limit)                                   +2.1 ps)
+Top slew                   3.2 ns on ``test_mode``  within every limit       within every limit       met
+Port-register skew         54 ps, 8 registers       50.8 ps, 2 registers     20.6 ps, none over       met
+Levels                     fail                     pass                     pass                     met
+Flat timing at SS, FF      -36.3 ps setup, -4.9 ps  -29.1 ps setup, +1.0 ps  -27.1 ps setup, +1.4 ps  open
+                           hold                     hold                     hold (``top_7``: -1.5
+                                                                             ps, +3.5 ps)
+Slice timing model         not in ``make checks``   14.2 ps short (first     every arc within the     met
+                                                    version of the check)    limit
+========================== ======================== ======================== ======================== ========
 
-Flat timing reads the worst memory write-data path (a south clamp copy
-through four hold buffers, the clamp gate and three more hold buffers to
-``mem1_wdata_data[281]``) at -27.1 ps, and at -24.8 ps when its budgets count
-from the register that the sign-off takes as reference
-(``u_response_merge/g_bank[2].u_bank/head[102]``). The sign-off times the
-same top-only path within its +4.2 ps. The 29 ps between the two has not been
-traced yet, so the flat check's figure on top-only paths is in question
-until it is.
+Flat timing reads the worst memory write-data path of the release (a south
+clamp copy through four hold buffers, the clamp gate and three more hold
+buffers to ``mem1_wdata_data[281]``) at -27.1 ps, and at -24.8 ps when its
+budgets count from the register that the sign-off takes as reference. The
+sign-off times the same top-only path within its +4.2 ps.
+
+The difference between the flat check and the sign-off
+------------------------------------------------------
+
+Four sessions on the release layout, with the routed top's own extraction
+(``5_2_eco.spef``) and the SS views, traced it. The router's timer gives the
+same figures with the slices as timing models and with the slices flat: worst
+setup -31.50 ps (``mem1_wdata_data[52]``) and -29.09 ps on the path to
+``mem1_wdata_data[281]`` in both, so the hierarchy adds nothing to the miss.
+OpenSTA, the timer that the sign-off runs, gives the same data arrival
+(1201.7 ps) but +45.9 ps of slack. Both sessions find the same mean clock
+arrival over the top's 7,927 registers (683.4 ps, midway between the early
+639.3 ps and the late 727.6 ps) and pick registers within 1.5 ps of each other
+as reference (``host_rsp_data[13]`` in OpenSTA, ``g_bank[0].head[452]`` in the
+router's timer). The difference lies in which arrival at the reference register
+the output's setup check takes:
+
+=================================== ================= =================
+Setup of ``mem1_wdata_data[281]``   Router's timer    OpenSTA
+at SS                               (flat check)      (sign-off)
+=================================== ================= =================
+Reference register's arrival taken  640.4 ps (early)  727.7 ps (late)
+Reconvergence credit                +12.2 ps          0
+Required time                       1172.6 ps         1247.7 ps
+Slack                               -29.1 ps          +45.9 ps
+=================================== ================= =================
+
+The specification counts a port's budget from the mean clock arrival at the
+registers. Counted from the mean itself (683.4 ps), the worst write-data path
+would be 0.7 ps short on this extraction. The flat check keeps the router's
+reading, which is the stricter one, and stays open. The sign-off's pass of the
+top's output setup rests on the late arrival at the reference register.
+
+What makes these paths long is hold repair: each south clamp copy reaches its
+memory output through seven hold buffers (about 250 ps at SS), four on the
+copy's own net ahead of the clamp gates and three between the port buffer and
+the port. On the release layout the path keeps 93.5 ps of hold slack at FF in
+the router's timer (133.6 ps in OpenSTA), and every path through the copy's
+four buffers keeps at least 119 ps at FF and 248 ps at SS, so that delay is
+not needed by these endpoints.
+
+Hold buffers taken out on the routed top
+----------------------------------------
+
+The buffers were first taken for the tree stage's, placed while the port
+registers were still clocked early. A route stage that took out the hold
+buffers right after the 48 balanced registers before the hold repair
+(``top-28``) found only one: the write-data chains carry the numbers of the
+hold repair on the global routes, which ran after the balance (6,372 buffers
+against a worst hold of -11.5 ps at FF on the global routes). That run was not
+kept.
+
+The ECO stage now takes such buffers out on the routed database
+(``flow/hold_recovery.tcl``). It groups the hold buffers into chains, takes
+the chains on paths near their setup limit, times the worst hold path through
+each chain at each corner, and takes out the slowest buffers of the chain as
+long as that hold slack stays above twice the delay taken out plus 15 ps;
+twice, because a path can run through two chains that both lose buffers, one
+on each side of a clamp gate. The joined nets are routed again.
+
+=========== ============================================ ============ ============ ===========
+Flow run    Rule                                         Buffers out  Setup at SS  Hold at FF
+                                                                      (flow)       (flow)
+=========== ============================================ ============ ============ ===========
+``top-26``  release layout                               --           -24.5 ps     +7.2 ps
+``top-29``  whole chains, hold above once their delay    247          +0.3 ps      -4.4 ps
+``top-30``  whole chains, twice their delay              173          -22.2 ps     +7.2 ps
+``top-31``  slowest buffers first, twice their delay     220          +0.6 ps      +7.2 ps
+``top-32``  as ``top-31``, on paths within 10 ps of      395          +6.4 ps      +7.2 ps
+            missing setup
+=========== ============================================ ============ ============ ===========
+
+``top-29`` broke hold where a path runs through two chains; ``top-30`` left
+the worst write-data chains whole, since no chain as a whole passed the
+doubled bound; ``top-31`` read -1.4 ps in flat timing on a path that the
+flow's own extraction put at +0.6 ps, so ``top-32`` works on every path within
+10 ps. A first version of the stage stopped on its own count check (249
+buffers named, 247 removed: the resizer keeps two), and now lists the buffers
+that the resizer keeps. Every run routed with no router violation.
+
+The sign-off run of ``top-32`` limited to slack and electrical (``top_7``)
+passes both, with +16.6 ps of setup at SS and +2.1 ps of hold at FF. Flat
+timing of it reads -1.5 ps at SS on ``mem1_wdata_data[84]`` alone (total
+-1.5 ps), a path from slice 1's write queue through its port buffer, the
+clamp gate, the top's port buffer and four hold buffers that the stage kept,
+and +3.5 ps of hold at FF. The floorplan, scan shift, isolation, reset and
+power-intent checks pass on it. The whole sign-off was not run on this
+layout, so the static drop, DRC, LVS and the clock checks stand as in
+release 1.0. Flat timing stays open at -1.5 ps.

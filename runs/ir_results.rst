@@ -16,7 +16,7 @@ fed over its M6 pins, the top over the bump map's feed points on M9
 The specification's limit is 3% at 1.25 times peak power. Drop is linear in
 current, so the figures at 1.25 times peak are those at peak times 1.25.
 
-Slice (run ``slice_6``)
+Slice (run ``slice_7``)
 -----------------------
 
 ========= ========== ===================== ============ ==================================
@@ -32,7 +32,7 @@ VSS       55.2 mW    0.327% (2.29 mV)      0.409%       read queue's 64x21 (145.
 .. image:: mds_slice_drop_VSS.png
    :alt: Slice VSS drop map, blue at no drop, red at 0.4%
 
-Top (run ``top_3``)
+Top (run ``top_6``)
 -------------------
 
 The top feeds VDD and VSS to its own cells and SRAMs and VDDS to the four
@@ -43,17 +43,17 @@ slices'.
 ========= ========== ===================== ============ ==========================================
 Rail      Power      Worst drop at peak    At 1.25 x    Where
 ========= ========== ===================== ============ ==========================================
-VDD       98.1 mW    3.162% (22.1 mV)      3.95%        bank 0's 64x28 (145.1, 279.0); cells at
+VDD       98.1 mW    3.161% (22.1 mV)      3.95%        bank 0's 64x28 (145.1, 279.0); cells at
                                                         most 15.8 mV (2.26%), at the band's north
                                                         edge beside the 64x28s
 VDDS      220.9 mW   1.848% (12.9 mV)      2.31%        slice 0's supply pins (78.1, 115.0)
-VSS       319.0 mW   3.567% (25.0 mV)      4.46%        bank 1's 64x28 (306.2, 279.4); cells at
+VSS       319.0 mW   3.569% (25.0 mV)      4.46%        bank 1's 64x28 (306.2, 279.4); cells at
                                                         most 14.1 mV (2.01%)
 ========= ========== ===================== ============ ==========================================
 
 The four 64x28 SRAMs stand 5 to 9 mV below the cells around them on both
 rails, while the 64x256s, which draw almost four times their power, stand at
-most 14.2 mV. Of the 275,846 VDD nodes, 357 cell pins are over 14 mV, all in
+most 14.2 mV. Of the 274,269 VDD nodes, 337 cell pins are over 14 mV, all in
 the north band. VDDS is counted at the slices' pins only, so its map shows
 four points.
 
@@ -72,8 +72,8 @@ The drops of the two levels add on VDDS and VSS. VDD feeds the top alone.
 Rail      Slice at peak  Top at peak    Sum at peak    Sum at 1.25 x  Limit
 ========= ============== ============== ============== ============== =======
 VDDS      0.356%         1.848%         2.204%         2.755%         3%
-VSS       0.327%         3.567%         3.894%         4.867%         3%
-VDD       --             3.162%         3.162%         3.953%         3%
+VSS       0.327%         3.569%         3.896%         4.870%         3%
+VDD       --             3.161%         3.161%         3.951%         3%
 ========= ============== ============== ============== ============== =======
 
 VDDS meets the specification's 3% at 1.25 times peak. VSS and VDD do not,

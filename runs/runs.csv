@@ -59,3 +59,10 @@ slice-8,mds_slice,route,48.2,0.0,12.1,57,0,16253,2026-12-21,output port buffers 
 top-27,mds_top,route,-132.5,-4812.4,9.8,1041,0,145216,2026-12-21,slice-8 views with the balance of top-26: slice 3's tag-mismatch event to the register block across the die; not kept
 top-26,mds_top,signoff,4.2,0.0,2.7,1508,0,145156,2026-12-21,sign-off top_4 limited to clocks slack and electrical: port skew 20.6 ps at SS (0 of 1881 over); flat timing -27.1 ps at SS and hold +1.4 ps at FF
 top-26,mds_top,signoff,4.2,0.0,2.7,1508,0,145156,2026-12-21,whole sign-off top_5 with the slice of slice_6: SIGNOFF OPEN on ir alone (VDD 3.161% and VSS 3.569%); 30 checks passed
+slice-7,mds_slice,signoff,44.5,0.0,11.2,96,0,16187,2026-12-21,release 1.0: make signoff at f055f77 on a clean checkout (layout of slice-7 again): sign-off slice_7 SIGNOFF PASS; make check-model passes at SS TT FF
+top-26,mds_top,signoff,4.2,0.0,2.7,1508,0,145156,2026-12-21,release 1.0: make signoff at f055f77 on a clean checkout (layout of top-26 again): sign-off top_6 SIGNOFF OPEN on ir alone (VDD 3.161% and VSS 3.569%); flat timing -27.1 ps at SS and hold +1.4 ps at FF
+top-28,mds_top,route,-26.0,,6.7,1508,0,,2026-12-21,tree-stage hold buffers after the 48 balanced port registers taken out before hold repair: only 1 found (the write-data chains come from the hold repair on global routes); not kept
+top-29,mds_top,eco,0.3,0.0,-4.4,1508,0,,2026-12-21,routed top-26 with whole hold-buffer chains taken out on paths missing setup where hold keeps their delay and 15 ps at each corner (247 buffers; a first try stopped on its count check: 249 named and 247 removed): hold -8.8 ps at SS and -4.4 ps at FF where two chains lie on one path; not kept
+top-30,mds_top,eco,-22.2,-227.6,7.2,1508,0,,2026-12-21,as top-29 with twice the chain delay: 173 buffers; hold met but the worst write-data chains stay whole; not kept
+top-31,mds_top,eco,0.6,0.0,7.2,1508,0,,2026-12-21,as top-30 taking out the slowest buffers of each chain while hold keeps twice their delay and 15 ps (220 buffers and 395 nets); flat timing -1.4 ps at SS on one write-data output (584618a)
+top-32,mds_top,eco,6.4,0.0,7.2,1508,0,145123,2026-12-21,as top-31 on paths within 10 ps of missing setup (395 buffers and 865 nets rerouted; 0 router violations) (ec4242f)

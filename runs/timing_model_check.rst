@@ -5,11 +5,10 @@ The top is timed through the slice's timing models, ``mds_slice_ss.lib``,
 ``mds_slice_tt.lib`` and ``mds_slice_ff.lib``, so an arc that the model gets
 wrong moves every top path through a slice pin. ``make check-model`` times the
 routed slice itself at each corner, one corner a session, and compares every
-boundary arc of the model with the same paths. The inputs were the slice of run
-``slice_3`` (slice-6 in ``runs.csv``): its final database, the extraction after
-the routed repair (``5_2_eco.spef``) and the three models written from them,
-taken as frozen copies and named through ``MODEL_DB``, ``MODEL_SPEF`` and
-``MODEL_LIB``.
+boundary arc of the model with the same paths. Its inputs are the slice's final
+database, the extraction after the routed repair (``5_2_eco.spef``) and the
+three models written from them; ``MODEL_DB``, ``MODEL_SPEF`` and ``MODEL_LIB``
+can name frozen copies instead.
 
 How the flat side is timed
 --------------------------
@@ -34,78 +33,83 @@ leaves the delay arcs to the top's own 5% derates and the uncertainty to the
 top's clock, and the flat side takes its checks with derates and its delays
 without.
 
+A timing tool that reads the model looks an output's clock-to-output and
+slew tables up at the load outside the slice plus the output pin's own
+capacitance, which the model gives as the slice's wire from the port buffer
+to the pin. The check does the same. For ``rsp_data[194]`` at SS the model
+gives the pin 5.045 fF, so a timing tool with 10 fF outside looks the late
+rising table up at 15.045 fF (``report_dcalc`` in OpenSTA) and reads
+486.24 ps, against 486.05 ps in the flat slice.
+
 A difference counts when it is over 5 ps and over 2% of the flat figure.
 Table interpolation alone stays within 0.1 ps on the checks at the ideal edge.
 
 Results
 -------
 
-Figures from ``make check-model`` on the views of release 1.0 (run
-``slice_6``, the layout of flow run ``slice-7``), in ps, the largest
-difference (model less flat) of each class at either edge and either slew,
-with the ports over the limit. The first run of the check, on the views of
-``slice_3``, gave -13.71 and -14.27 ps on the clock-to-output classes at SS
-and 16 ports over the limit.
+Figures from ``make check-model`` on the views of the layout of flow run
+``slice-7`` (the slice of release 1.0), in ps, the largest difference (model
+less flat) of each class at either edge and either slew:
 
 ========================= ============ ============ ============
 Class                     SS           TT           FF
 ========================= ============ ============ ============
 Input setup               -2.30        -2.31        -2.32
-Input hold                +0.01        +0.01        -0.01
-Clock-to-output, late     -14.02       -9.18        -6.69
-Clock-to-output, early    -14.23       -9.57        -6.94
+Input hold                +0.01        +0.01        +0.01
+Clock-to-output, late     +1.03        +0.51        +0.57
+Clock-to-output, early    -0.51        -0.36        -0.27
 Insertion delay           0.00         0.00         0.00
-Arcs over limit           41 of 13,008 31           24
-Output ports over limit   12 of 662    8 of 662     5 of 662
-Verdict                   FAIL         FAIL         FAIL
+Arcs over limit           0 of 13,008  0            0
+Verdict                   PASS         PASS         PASS
 ========================= ============ ============ ============
 
 ::
 
     class        slew   arcs   over    largest    liberty       flat  port
     setup          40   1926      0      -2.30     -68.05     -65.75  wpull_valid rise
-    late            0   1324      9     -14.01     472.04     486.05  rsp_data[194] rise
-    early           0   1324     14     -14.23     455.55     469.78  rsp_data[194] rise
+    late            0   1324      0      +1.03     558.79     557.77  wdata_data[229] rise
+    early           0   1324      0      -0.51     499.13     499.65  wdata_data[127] fall
     tree_late       0      2      0      +0.00     305.72     305.72  clk_core rise
-    MODEL CHECK FAILED at ss: 41 of 13008 arcs over the limit, 0 missing
+    MODEL CHECK PASSED at ss: 13008 arcs within the limit
 
-The findings below were first drawn from the views of ``slice_3``, and the
-release's views repeat them. Every input check agrees within 1.9 ps, and the insertion delay within 0.01 ps
-(284.7 ps late and 234.7 ps early at SS with an ideal clock edge). The
-clock-to-output delays do not. The model is short at every corner, by 1.8 ps on
-the median output at SS, and by up to 13.7 ps on the outputs over the limit:
-nine bits of ``rsp_data``, six of ``wdata_data`` and ``wpull_ready``.
+Every input check agrees within 2.4 ps, every clock-to-output within 1.1 ps
+and the insertion delay within 0.01 ps (305.7 ps late and 283.2 ps early at
+SS with an ideal clock edge, 221.1 and 186.2 at TT, 172.6 and 148.1 at FF).
 
-The shortfall follows the wire inside the slice between the output's port
-buffer and its pin. Over the 662 outputs at SS the difference falls by about
-2.6 ps for each fF of that wire (correlation -0.97). ``rsp_data[194]`` has
-5.0 fF, because its buffer ``output5662`` stands 16 um west and 9 um south of
-the pin, and ``wpull_ready`` has 5.5 fF. The model's load axis stands for the
-whole load on the port buffer, but the top hands it only the load outside the
-slice, so the capacitance and the delay of the slice's own wire to the pin drop
-out. At the top, setup from these pins is therefore up to 13.7 ps optimistic
-at SS, 9.5 ps at TT and 7.3 ps at FF, and hold from them is up to 14.3 ps
-pessimistic. Port buffers placed at their pins would remove most of it; that
-has not been tried.
+An earlier reading
+------------------
+
+The first version of the check looked the output tables up at the outside
+load alone, without the output pin's own capacitance. On the same views it
+then found the model's clock-to-output up to 14.23 ps short at SS on 41 of
+13,008 arcs (31 at TT, 24 at FF), on the outputs whose port buffer stands
+furthest from its pin (bits of ``rsp_data`` and ``wdata_data``, and
+``wpull_ready``), and the shortfall fell by about 2.6 ps for each fF of that
+wire, which is the slope of the tables. The cause lay in the check, not in the
+model: the model carries that wire as the pin's capacitance, and a timing tool
+adds it to the load. A copy of the SS model with ``rsp_data[194]``'s
+capacitance set to 0 gives the earlier figure again (below). Output port
+buffers placed at their pins (flow run ``slice-8``, the record "Closure pass")
+had been tried on the earlier reading; they are not needed.
 
 A bad model
 -----------
 
 The check was run once on a copy of the SS model whose ``cmd_ready`` setup
-table, rising edge, had 30 ps added to every value:
+table, rising edge, had 30 ps added to every value, and once on a copy whose
+``rsp_data[194]`` had its capacitance set to 0:
 
 ::
 
     model check: setup           0   1926      1     +30.00      56.13      26.13  cmd_ready rise
-    model check: over: setup cmd_ready rise at 0 ps, liberty 56.13, flat 26.13, +30.00 ps
     MODEL CHECK FAILED at ss: 77 of 13008 arcs over the limit, 0 missing
 
-===================================== ============ ============
-Input at SS                           Setup over   Arcs over
-===================================== ============ ============
-Model of ``slice_3``                  0            75
-Copy with ``cmd_ready`` changed       2            77
-===================================== ============ ============
+    model check: over: late rsp_data[194] rise at 0 ps, liberty 472.04, flat 486.05, -14.01 ps
+    model check: over: early rsp_data[194] rise at 0 ps, liberty 455.55, flat 469.78, -14.23 ps
+    MODEL CHECK FAILED at ss: 8 of 13008 arcs over the limit, 0 missing
+
+(The first of these ran with the earlier version of the check, hence the
+77 arcs over.)
 
 The comparison script was also run by hand on a missing Liberty file, a table
 with a semicolon in its values, a copy without the ``ecc_enable`` pin, the FF
@@ -115,8 +119,7 @@ cause.
 Not checked
 -----------
 
-The minimum period, the minimum pulse width and the pin capacitances of the
-model are not compared, nor the shift mode's constraints. The check is part
-of ``make checks`` and its failure is a row of ``signoff/pending``. Output
-port buffers stood at their pins brought every arc within the limit (flow run
-``slice-8``, the record "Closure pass"), but the change was taken back.
+The minimum period, the minimum pulse width and the model's input pin
+capacitances are not compared, nor the shift mode's constraints. The output
+pins' capacitances are used as a timing tool uses them, and not compared with
+the extracted wires on their own. The check is part of ``make checks``.
