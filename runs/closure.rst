@@ -286,9 +286,10 @@ The buffers were first taken for the tree stage's, placed while the port
 registers were still clocked early. A route stage that took out the hold
 buffers right after the 48 balanced registers before the hold repair
 (``top-28``) found only one: the write-data chains carry the numbers of the
-hold repair on the global routes, which ran after the balance (6,372 buffers
-against a worst hold of -11.5 ps at FF on the global routes). That run was not
-kept.
+hold repair on the global routes, which ran after the balance (in the release
+layout it put in 6,946 buffers over its passes, against a worst hold of
+-10.2 ps and 500.8 ps in all at FF on the global routes, after the tree
+stage's 5,861). That run was not kept.
 
 The ECO stage now takes such buffers out on the routed database
 (``flow/hold_recovery.tcl``). It groups the hold buffers into chains, takes
