@@ -5,7 +5,7 @@ Release 1.0
 -----------
 
 Release 1.0 is the first hand-off of Ortolan-MDS to chip integration. It is
-built by ``make signoff THREADS=8
+built from commit f055f77 by ``make signoff THREADS=8
 SIGNOFF_FLAGS=--record`` on a clean checkout, followed by ``signoff run
 --release`` at both levels. Every figure below names the run that gave it;
 the run table is ``runs/runs.csv`` and the sign-off record of the release is
@@ -31,17 +31,20 @@ time the block. The IR results of both rails at both levels are in
 What is signed off
 ~~~~~~~~~~~~~~~~~~
 
-The slice, ``mds_slice``, is signed off: ``SIGNOFF PASS`` in run ``slice_6``,
-with +44.5 ps of setup slack at SS and +11.2 ps of hold slack at FF in every
-mode, a static drop of 0.356% on VDDS and 0.327% on VSS at peak, and its DRC,
-LVS, equivalence, testbench, coverage and mutant checks passed.
+The slice, ``mds_slice``, is signed off: ``SIGNOFF PASS`` in run ``slice_7``
+and under the release bars, with +44.5 ps of setup slack at SS and +11.2 ps of
+hold slack at FF in every mode, a static drop of 0.356% on VDDS and 0.327% on
+VSS at peak, and its DRC, LVS, equivalence, testbench, coverage and mutant
+checks passed. Its timing models agree with the routed slice on every
+boundary arc at SS, TT and FF (``make check-model``).
 
-Of the top, ``mds_top`` (run ``top_3``), every check but two passed: setup
-(+7.2 ps at SS) and hold (+1.4 ps at FF) in every mode and corner, slew and
+Of the top, ``mds_top`` (run ``top_6``), every check but the static drop
+passed: setup (+4.2 ps at SS) and hold (+2.7 ps at FF) in every mode and
+corner, the clock tree with 20.6 ps of port-register skew at SS, slew and
 load, routing, DRC and LVS, equivalence, the testbench on RTL and netlist,
 coverage, mutants, crossings and the check of the levels. The own checks
-passed for scan shift, reset, isolation, the power intent, and the floorplan
-and scan targets of both final layouts.
+passed for scan shift, reset, isolation, the power intent, the slice's timing
+models, and the floorplan and scan targets of both final layouts.
 
 What is open
 ~~~~~~~~~~~~
@@ -53,27 +56,24 @@ pass" gives the detail.
 =============================== ================================== ===================================
 Item                            Figure (run)                       Cause
 =============================== ================================== ===================================
-Static drop, top, VDD           3.162% against 2% at peak          The worst points are the banks'
-                                (``top_3``); 3.95% at 1.25 times   four 64x28 SRAMs, 5 to 9 mV below
+Static drop, top, VDD           3.161% against 2% at peak          The worst points are the banks'
+                                (``top_6``); 3.95% at 1.25 times   four 64x28 SRAMs, 5 to 9 mV below
                                 peak                               the cells around them; the cells
                                                                    reach 2.26%. Denser M8 straps in
                                                                    the band overflowed its M6
-Static drop, top, VSS           3.567% against 2% (``top_3``)      As VDD; the cells reach 2.01%
-Port-register skew              50.8 ps against 50 ps at SS, 2 of  The south clamps' copies are
-                                1,881 registers (``top_3``)        clocked over the slices on M7,
-                                                                   which the tree stage does not see
-Flat timing (own check)         setup -29.1 ps at SS on memory     The same copies' paths carry hold
-                                write data outputs (``slice_6``    buffers put in for their early
-                                with ``top_3``)                    clock
-Slice timing model (own check)  clock-to-output up to 14.2 ps      The model leaves out the wire
-                                short at SS, 41 of 13,008 arcs     between an output's port buffer
-                                (``slice_6``)                      and its pin
+Static drop, top, VSS           3.569% against 2% (``top_6``)      As VDD; the cells reach 2.01%
+Flat timing (own check)         setup -27.1 ps at SS on memory     The paths carry hold buffers that
+                                write data outputs (``slice_7``    the routed top no longer needs, and
+                                with ``top_6``)                    the router's timer counts the
+                                                                   output budgets from the reference
+                                                                   register's early arrival, where
+                                                                   the sign-off's takes the late one
 =============================== ================================== ===================================
 
-``signoff run --release`` fails while these items are open; its verdicts are
-recorded in ``runs/release_1_0.rst``. Commits after the release balance the
-south clamps' copies on the global routes (see the README); they are not part
-of release 1.0.
+``signoff run --release`` fails at the top while the static drop is open; its
+verdicts are recorded in ``runs/release_1_0.rst``. Commits after the release
+take the unneeded hold buffers out in the ECO stage, which brings flat timing
+to -1.5 ps at SS (see the README); they are not part of release 1.0.
 
 What was not run
 ~~~~~~~~~~~~~~~~
@@ -86,5 +86,5 @@ What was not run
 * No dynamic drop analysis, electromigration limit or crosstalk analysis was
   run, because the specification asks for none and the kit gives no current
   limits.
-* The timing model's minimum period, pulse width and pin capacitances, and
-  the shift mode's constraints, are not compared with the routed slice.
+* The timing model's minimum period, pulse width and input pin capacitances,
+  and the shift mode's constraints, are not compared with the routed slice.

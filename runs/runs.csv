@@ -66,3 +66,6 @@ top-29,mds_top,eco,0.3,0.0,-4.4,1508,0,,2026-12-21,routed top-26 with whole hold
 top-30,mds_top,eco,-22.2,-227.6,7.2,1508,0,,2026-12-21,as top-29 with twice the chain delay: 173 buffers; hold met but the worst write-data chains stay whole; not kept
 top-31,mds_top,eco,0.6,0.0,7.2,1508,0,,2026-12-21,as top-30 taking out the slowest buffers of each chain while hold keeps twice their delay and 15 ps (220 buffers and 395 nets); flat timing -1.4 ps at SS on one write-data output (584618a)
 top-32,mds_top,eco,6.4,0.0,7.2,1508,0,145123,2026-12-21,as top-31 on paths within 10 ps of missing setup (395 buffers and 865 nets rerouted; 0 router violations) (ec4242f)
+slice-7,mds_slice,signoff,44.5,0.0,11.2,96,0,16187,2026-12-21,release 1.0: signoff run --release on the build of f055f77: SIGNOFF PASS (29 passed)
+top-26,mds_top,signoff,4.2,0.0,2.7,1508,0,145156,2026-12-21,release 1.0: signoff run --release on the build of f055f77: SIGNOFF FAIL on ir alone (30 passed)
+top-32,mds_top,signoff,16.6,0.0,2.1,1508,0,145123,2026-12-21,sign-off top_7 limited to slack and electrical (both pass); flat timing -1.5 ps at SS and hold +3.5 ps at FF; floorplan scan isolation reset and power-intent checks pass
