@@ -319,6 +319,13 @@ flow's own extraction put at +0.6 ps, so ``top-32`` works on every path within
 buffers named, 247 removed: the resizer keeps two), and now lists the buffers
 that the resizer keeps. Every run routed with no router violation.
 
+A room of 20 ps (``top-33``, 710 buffers out, 1,884 nets rerouted) was tried
+for the last write-data output below, which the flow's own timing had put
+more than 10 ps clear of setup. Its sign-off limited to slack and electrical
+failed hold by 0.8 ps at FF on one host input path (``host_rd_addr[29]`` to
+``u_request_dist/rd_main[45]``), where the flow had read at least +4.9 ps, so
+it was not kept and the room stays at 10 ps.
+
 The sign-off run of ``top-32`` limited to slack and electrical (``top_7``)
 passes both, with +16.6 ps of setup at SS and +2.1 ps of hold at FF. Flat
 timing of it reads -1.5 ps at SS on ``mem1_wdata_data[84]`` alone (total

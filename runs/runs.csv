@@ -69,3 +69,4 @@ top-32,mds_top,eco,6.4,0.0,7.2,1508,0,145123,2026-12-21,as top-31 on paths withi
 slice-7,mds_slice,signoff,44.5,0.0,11.2,96,0,16187,2026-12-21,release 1.0: signoff run --release on the build of f055f77: SIGNOFF PASS (29 passed)
 top-26,mds_top,signoff,4.2,0.0,2.7,1508,0,145156,2026-12-21,release 1.0: signoff run --release on the build of f055f77: SIGNOFF FAIL on ir alone (30 passed)
 top-32,mds_top,signoff,16.6,0.0,2.1,1508,0,145123,2026-12-21,sign-off top_7 limited to slack and electrical (both pass); flat timing -1.5 ps at SS and hold +3.5 ps at FF; floorplan scan isolation reset and power-intent checks pass
+top-33,mds_top,eco,6.0,0.0,4.9,1508,0,,2026-12-21,as top-32 with a setup room of 20 ps (710 buffers and 1884 nets rerouted; 0 router violations); sign-off slack only: setup +16.1 ps but hold -0.8 ps at FF on host_rd_addr[29] to u_request_dist/rd_main[45] where the flow read at least +4.9 ps; not kept

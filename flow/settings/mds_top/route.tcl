@@ -25,6 +25,8 @@ set clock_balance_buffer BUFx2_ASAP7_75t_R
 
 # Hold buffers on paths with less setup slack than the room come out on the routed design where every
 # path through them keeps the margin of hold slack beyond twice their delay. The room covers the few
-# ps by which the sign-off's extraction differs from the flow's.
+# ps by which the sign-off's extraction differs from the flow's. A room of 20 ps (flow run top-33)
+# took out a buffer on a host input path that the sign-off then timed 0.8 ps short of hold at FF,
+# where the flow read at least 4.9 ps of hold (host_rd_addr[29] to u_request_dist/rd_main[45]).
 set hold_recovery_margin 15
 set hold_recovery_setup_room 10
