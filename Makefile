@@ -415,3 +415,26 @@ $(DROP_MAPS): runs/%.png: flow/drop_map.py
 	$(PYTHON) flow/drop_map.py $(BUILD)/signoff/$$level/ir/$$net.voltage.csv $@ --def $(BUILD)/$$level/6_final.def \
 	    --supply $$(if [ $$net = VSS ]; then echo 0; else echo 0.7; fi) --limit $(DROP_LIMIT_$(word 1,$(subst _drop_, ,$*))) \
 	    --width $$(if [ $$level = mds_top ]; then echo 560; else echo 180; fi)
+
+# The top's drop part by part, at its worst 64x28 and worst cell on each rail, from the last sign-off
+# run's drop analysis. Its own script is run again to write the resistor network, with the open
+# timer that the sign-off uses, because the router can't read the sign-off's database. That writer
+# stops after the resistors (map::at), before the current sinks, which the breakdown takes from the
+# analysis's segment currents; the breakdown checks its drops against the analysis's pin voltages.
+BREAKDOWN_DIR := $(BUILD)/drop_breakdown
+OPEN_TIMER ?= openroad
+.PHONY: drop-breakdown
+drop-breakdown: flow/drop_breakdown.py
+	mkdir -p $(BREAKDOWN_DIR)
+	for net in VDD VSS; do \
+	    ir=$(BUILD)/signoff/mds_top/ir; \
+	    sed -e "s|^set ::so::here .*|set ::so::here $(abspath $(BREAKDOWN_DIR))|" \
+	        -e "s|^analyze_power_grid .*|write_pg_spice -net \$$::so::net $(abspath $(BREAKDOWN_DIR))/$$net.sp|" \
+	        $$ir/$$net.tcl > $(BREAKDOWN_DIR)/$$net.tcl || exit 1; \
+	    $(OPEN_TIMER) -no_splash -no_init -threads 1 -exit $(BREAKDOWN_DIR)/$$net.tcl > $(BREAKDOWN_DIR)/$$net.log 2>&1; \
+	    grep -q '^\* Sinks' $(BREAKDOWN_DIR)/$$net.sp || { echo "drop breakdown: no network for $$net"; exit 1; }; \
+	    $(PYTHON) flow/drop_breakdown.py --spice $(BREAKDOWN_DIR)/$$net.sp --currents $$ir/$$net.current.csv \
+	        --voltages $$ir/$$net.voltage.csv --supply 0.7 $$(if [ $$net = VSS ]; then echo --ground; fi) \
+	        --at 'u_meta' --region 0,221,681,305 > $(BREAKDOWN_DIR)/$$net.txt || exit 1; \
+	    cat $(BREAKDOWN_DIR)/$$net.txt; \
+	done
