@@ -4,6 +4,9 @@ source [file dirname [info script]]/open.tcl
 
 source [file dirname [info script]]/grid_$::env(LEVEL).tcl
 pdngen
+if {[llength [info procs finish_grid]]} {
+    finish_grid
+}
 check_power_grid -net $power_net
 check_power_grid -net $ground_net
 if {[info exists slice_power_net]} {

@@ -73,3 +73,131 @@ add_pdn_connect -grid slices -layers {M7 M8}
 # SRAMs: their M4 supply bars meet the core's M5 straps
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram7_64x28} -halo {0 0 0 0}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# Band M9: no cell of the north band draws the slices' supply, so above the slices the M9 straps of
+# that supply go to the top's supply and ground in turn, each with a via to every M8 strap of its
+# net. The top's own nets then have half the band's M9 in place of a third.
+proc finish_grid {} {
+    global block power_net ground_net slice_power_net slice_high upper_spacing
+    set tech [ord::get_db_tech]
+    set cut [expr {round($slice_high * 1000)}]
+    set start [expr {$cut + round($upper_spacing * 1000)}]
+
+    # Find each net's M8 straps, M9 straps, special wire and M8 to M9 via
+    foreach name [list $power_net $ground_net $slice_power_net] {
+        set net [$block findNet $name]
+        set wires($name) [lindex [$net getSWires] 0]
+        set straps8($name) {}
+        set straps9($name) {}
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getBlockVia]
+                    if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M8"} {
+                        set vias($name) $via
+                        if {$name eq $slice_power_net && [lindex [$box getViaXY] 1] > $cut} {
+                            error "grid: a via of $name stands above the slices"
+                        }
+                    }
+                } elseif {[[$box getTechLayer] getName] eq "M8"} {
+                    lappend straps8($name) $box
+                } elseif {[[$box getTechLayer] getName] eq "M9"} {
+                    lappend straps9($name) $box
+                }
+            }
+        }
+    }
+
+    # Cut the slice supply's straps at the slices' north edge and give the rest to the top's nets
+    set upper {}
+    foreach box $straps9($slice_power_net) {
+        if {[$box yMax] > $start} {
+            lappend upper [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $box]
+        }
+    }
+    set turn 0
+    set vias_made 0
+    foreach entry [lsort -integer -index 0 $upper] {
+        lassign $entry x_min y_min x_max y_max box
+        set layer [$box getTechLayer]
+        set swire [$box getSWire]
+        odb::dbSBox_destroy $box
+        if {$y_min < $cut} {
+            odb::dbSBox_create $swire $layer $x_min $y_min $x_max $cut STRIPE
+        }
+        set name [expr {$turn % 2 == 0 ? $power_net : $ground_net}]
+        incr turn
+        set y_low [expr {max($y_min, $start)}]
+        odb::dbSBox_create $wires($name) $layer $x_min $y_low $x_max $y_max STRIPE
+        set x_centre [expr {($x_min + $x_max) / 2}]
+        foreach strap $straps8($name) {
+            if {[$strap xMin] > $x_min || [$strap xMax] < $x_max} continue
+            if {[$strap yMin] < $y_low || [$strap yMax] > $y_max} continue
+            odb::dbSBox_create $wires($name) $vias($name) $x_centre [expr {([$strap yMin] + [$strap yMax]) / 2}] STRIPE
+            incr vias_made
+        }
+    }
+    puts "grid: [llength $upper] M9 straps of $slice_power_net above the slices given to $power_net and $ground_net, $vias_made vias to M8"
+
+    # Fill the gaps between the band's M8 straps with as many more straps as the spacing allows, the
+    # nets in turn. These meet M9 alone, so they carry current along the band without an M6 pad.
+    set m8 [[lindex $straps8($power_net) 0] getTechLayer]
+    set width [expr {[[lindex $straps8($power_net) 0] yMax] - [[lindex $straps8($power_net) 0] yMin]}]
+    set spacing [expr {round($upper_spacing * 1000)}]
+    set edges {}
+    set x_low ""
+    foreach name [list $power_net $ground_net] {
+        foreach strap $straps8($name) {
+            if {[$strap yMin] < $cut} continue
+            lappend edges [list [$strap yMin] [$strap yMax]]
+            if {$x_low eq "" || [$strap xMin] < $x_low} { set x_low [$strap xMin] }
+            if {$x_low eq [$strap xMin]} { set x_high [$strap xMax] }
+        }
+    }
+    set core [$block getCoreArea]
+    lappend edges [list [$core yMax] [$core yMax]]
+    set edges [lsort -integer -index 0 $edges]
+    set previous $start
+    set added 0
+    foreach edge $edges {
+        lassign $edge low high
+        set count [expr {($low - $previous - $spacing) / ($width + $spacing)}]
+        set first [expr {($previous + $low - $count * ($width + $spacing) + $spacing) / 2}]
+        for {set index 0} {$index < $count} {incr index} {
+            set name [expr {$added % 2 == 0 ? $power_net : $ground_net}]
+            set y_min [expr {$first + $index * ($width + $spacing)}]
+            set y_min [expr {$y_min - $y_min % 2}]
+            odb::dbSBox_create $wires($name) $m8 $x_low $y_min $x_high [expr {$y_min + $width}] STRIPE
+            foreach swire [[$block findNet $name] getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+                    if {[$box yMin] > $y_min || [$box yMax] < $y_min + $width} continue
+                    odb::dbSBox_create $wires($name) $vias($name) [expr {([$box xMin] + [$box xMax]) / 2}] \
+                        [expr {$y_min + $width / 2}] STRIPE
+                    incr vias_made
+                }
+            }
+            incr added
+        }
+        set previous [expr {max($previous, $high)}]
+    }
+    puts "grid: $added M8 straps added between the band's pairs, joined to M9"
+
+    # Pins: every M9 strap of each net, as the grid stage gives them
+    foreach name [list $power_net $ground_net $slice_power_net] {
+        set net [$block findNet $name]
+        set term [$block findBTerm $name]
+        foreach pin [$term getBPins] {
+            odb::dbBPin_destroy $pin
+        }
+        set pin [odb::dbBPin_create $term]
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                    odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                }
+            }
+        }
+        $pin setPlacementStatus FIRM
+    }
+}
