@@ -54,7 +54,7 @@ puts "eco: [llength $bare_ports] ports without a buffer: $bare_ports"
 source [file dirname [info script]]/hold_recovery.tcl
 set excess {}
 if {[info exists hold_recovery_margin]} {
-    set excess [excess_hold_chains $hold_recovery_margin $hold_recovery_setup_room]
+    set excess [excess_hold_chains $hold_recovery_margin $hold_recovery_setup_room $hold_recovery_port_room]
     set count 0
     foreach entry $excess {
         lassign $entry chain setup hold delay

@@ -4,7 +4,7 @@
 # each chain that lies on a path with less setup slack than the room given, choose the buffers that
 # can come out with hold still met at both corners, and return them with the chain's slacks and the
 # delay they take out.
-proc excess_hold_chains {margin setup_room} {
+proc excess_hold_chains {margin setup_room port_room} {
     global block
     set members {}
     foreach inst [$block getInsts] {
@@ -52,7 +52,7 @@ proc excess_hold_chains {margin setup_room} {
             }
             foreach property {slack_max_rise slack_max_fall} {
                 set value [get_property $out $property]
-                if {[string is double -strict $value]} { set setup [expr {min($setup, $value)}] }
+                if {[string is double -strict $value] && abs($value) < 1e29} { set setup [expr {min($setup, $value)}] }
             }
             set cell_delays {}
             foreach {corner side} {slow max fast min} {
@@ -60,7 +60,8 @@ proc excess_hold_chains {margin setup_room} {
                 foreach edge {rise fall} {
                     set a [get_property $out arrival_${side}_$edge]
                     set b [get_property $in arrival_${side}_$edge]
-                    if {[string is double -strict $a] && [string is double -strict $b]} {
+                    # An edge that no path reaches has an infinite arrival
+                    if {[string is double -strict $a] && [string is double -strict $b] && abs($a) < 1e29 && abs($b) < 1e29} {
                         set cell_delay [expr {max($cell_delay, $a - $b)}]
                     }
                 }
@@ -69,7 +70,18 @@ proc excess_hold_chains {margin setup_room} {
             }
             lappend buffers [list $cell {*}$cell_delays]
         }
-        if {!$single || $setup >= $setup_room} continue
+        # A chain in front of an output port gets the port's room: there the sign-off's timer counts
+        # the budget from the reference register's late arrival, where this one takes the early
+        set room $setup_room
+        if {$single && $setup < $port_room} {
+            set out [get_pins -of_objects [get_cells [lindex $chain end]] -filter "direction==output"]
+            foreach path [find_timing_paths -path_delay max -through $out -group_path_count 1 -endpoint_path_count 1] {
+                if {[get_ports -quiet [get_full_name [get_property $path endpoint]]] ne ""} {
+                    set room $port_room
+                }
+            }
+        }
+        if {!$single || $setup >= $room} continue
         set hold {}
         foreach corner {slow fast} {
             set worst 1e30

@@ -30,3 +30,7 @@ set clock_balance_buffer BUFx2_ASAP7_75t_R
 # where the flow read at least 4.9 ps of hold (host_rd_addr[29] to u_request_dist/rd_main[45]).
 set hold_recovery_margin 15
 set hold_recovery_setup_room 10
+# Chains in front of an output port get a room of their own. On the write-data outputs the flow read
+# over 10 ps more setup slack than the flat timing, and mem1_wdata_data[84] missed by 1.5 ps there
+# with its four hold buffers kept (top-32).
+set hold_recovery_port_room 30
