@@ -166,7 +166,7 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb flow/route.tcl flow/clock_balance.t
 
 # Timing repair on the extracted wires, and detailed routing of the nets it touched; a copy where
 # the routed design meets setup and hold
-$(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_route.odb flow/eco.tcl flow/clock_balance.tcl flow/hold_recovery.tcl $(SETTINGS_route) $(CORNER_COMMON)
+$(BUILD)/%/5_2_eco.odb: $(BUILD)/%/5_route.odb flow/eco.tcl flow/tag_grid.tcl flow/clock_balance.tcl flow/hold_recovery.tcl $(SETTINGS_route) $(CORNER_COMMON)
 	$(call corner_stage,eco,$*)
 
 $(BUILD)/%/5_2_eco.spef: $(BUILD)/%/5_2_eco.odb ;

@@ -67,7 +67,8 @@ if {[info exists hold_recovery_margin]} {
 # are balanced and its ports buffered, or where the level takes its routed design as it is
 set repair [expr {![info exists eco_repair] || $eco_repair}]
 set met [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && $slews == 0}]
-if {[llength $early_pins] == 0 && [llength $bare_ports] == 0 && [llength $excess] == 0 && (!$repair || $met)} {
+set straps [info exists tag_strap_sram]
+if {[llength $early_pins] == 0 && [llength $bare_ports] == 0 && [llength $excess] == 0 && !$straps && (!$repair || $met)} {
     puts "eco: nothing to repair, or no repair asked for"
     write_db $::env(STAGE_OUT)
     file copy -force [file rootname $::env(STAGE_IN)].spef [file rootname $::env(STAGE_OUT)].spef
@@ -81,6 +82,18 @@ global_route -start_incremental
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+}
+
+# Add the level's straps over its small SRAMs. Added before routing, they changed the routes of the
+# whole top and missed setup by 10 to 68 ps (flow runs top-37 to top-39), so here only the nets that
+# may cross them are routed again.
+set crossing {}
+if {$straps} {
+    source [file dirname [info script]]/tag_grid.tcl
+    set crossing [add_tag_straps $tag_strap_sram $tag_straps_between]
+    foreach net [list {*}$power_nets $ground_net] {
+        check_power_grid -net $net
+    }
 }
 
 # Delay the early port registers by one buffer between their leaf net and their clock pins
@@ -158,6 +171,9 @@ foreach name [dict keys $joined] {
             dict set touched [$net getName] $net
         }
     }
+}
+foreach net $crossing {
+    dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
     set wire [$net getWire]
