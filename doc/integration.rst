@@ -72,7 +72,7 @@ Bumps are on a 50 um grid of 13 columns and 6 rows, centred on the die from
 only, VDD and VSS bumps over the north band and the east strip, and supply and
 ground alternate as on a chess board. VSS is the ground of both domains and is
 joined in metal. The map below gives the rail of each site, north at the top.
-Figures from the bump map that run ``top_6`` was signed off with
+Figures from the bump map of release 1.1, which is the map of release 1.0
 (``signoff/mds_top.sources.toml``, written by ``make bumps``).
 
 ======== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
@@ -90,7 +90,11 @@ The column headings are the x of each column's centre, rounded to the um.
 That gives 24 VDDS, 14 VDD and 39 VSS bumps. The slices' grid ends in M6 pins,
 which the top joins from its own M8 and M9 straps. The VDD of the south band
 (memory-side clamps and port buffers) arrives on M8 and M9 straps that cross
-the slices. Each bump feeds the M9 straps of its rail under its pad.
+the slices. Each bump feeds the M9 straps of its rail under its pad. Above the
+slices the M9 straps carry VDD and VSS alone, so a bump of the north band
+feeds three straps of its rail where one over the slices feeds two, and the
+band's M8 has two straps of each rail every 12 um. The bumps feed 116 points of
+VDD, 144 of VDDS and 267 of VSS.
 
 Power domains
 -------------

@@ -1000,17 +1000,36 @@ VDD and VSS straps stands every 12 um. Every M5 strap meets every M8 strap of
 its net in a stack of two cuts a via (14.1 ohm), and the M6 pad of each stack
 blocks M6 tracks, which carry the band's buses. Pairs every 6 um overflowed the
 band's M6 by 1,000 to 1,900 tracks at global route, and so did three cuts a via.
-M9 runs north to south over both regions and carries VDD, VSS and VDDS in
-equal shares, one strap of each net every 9 um. Over the slices, M7 straps
-0.544 um wide and 5.4 um apart take VDDS and VSS from M8 down to the slice's
-M6 pins. The banks' SRAMs meet the core's M5 straps with their M4 bars; M5
-straps of their own over the SRAMs, with their stacks, blocked the M6 tracks
-that cross the banks.
+Between the band's pairs, M8 straps of VDD and VSS in turn fill every gap at
+the same spacing, 13 in all. They meet M9 only, so they carry current east and
+west without a stack and block no M6 track. M9 runs north to south over both
+regions and carries VDD, VSS and VDDS in equal shares over the slices, one
+strap of each net every 9 um. Above the slices its VDDS straps are cut off and
+given to VDD and VSS in turn, since no cell of the band draws VDDS, so each of
+the band's nets has half its M9. Over the slices, M7 straps 0.544 um wide and
+5.4 um apart take VDDS and VSS from M8 down to the slice's M6 pins. The banks'
+64x256s meet the core's M5 straps with their M4 bars; M5 straps of their own
+over them, with their stacks, blocked the M6 tracks that cross the banks.
 
-The drop of each part of the top's VDD path in the north band follows. The
-band draws 95.6 mA of logic current over about 43,300 um2 outside its SRAMs,
-2.2 uA/um2 on average and about three times that in the banks' channels,
-where the banks' registers and the drain clamps sit.
+The drop analysis feeds each SRAM's current into its M4 bars at the macro's
+centre. A 64x28 draws 1.3 mA on 14.6 um, five times the current density of
+the band's cells, and only five core M5 straps of each net cross it. The ECO
+stage therefore adds one M5 strap of each net between each pair of core
+straps over every 64x28 (1.35 um apart in all), with vias to the bars of its
+net, stacks into the VDD M8 strap that crosses the macro and into a VSS M8
+strap over the macro's upper half, and routes again only the nets whose route
+guides cross the macros (``flow/tag_grid.tcl``). Placed in the grid stage or
+before routing, such straps changed the top's routes and its timing. Release
+1.1 was built before this step; with it, the sign-off reads 2.09% on VDD and
+2.08% on VSS (record "Top static drop").
+
+The drop of each part of the top's VDD path in the north band follows, as
+derived and as measured at the worst cell of release 1.0 (sign-off
+``top_6``, by ``make drop-breakdown``, which walks up from the pin along the
+largest current). The band draws 95.6 mA of logic current over about
+43,300 um2 outside its SRAMs, 2.2 uA/um2 on average and about three times
+that in the banks' channels, where the banks' registers and the drain clamps
+sit.
 
 .. list-table::
    :header-rows: 1
@@ -1018,44 +1037,62 @@ where the banks' registers and the drain clamps sit.
    * - Part
      - Current
      - Resistance
-     - Drop (mV), band
-     - Drop (mV), bank channel
-   * - Rail to the nearest stack, 1.35 um, with a 20 uA clock buffer
+     - Derived (mV), band
+     - Derived (mV), bank channel
+     - Measured (mV), worst cell
+   * - Rails to the nearest stack
      - 0.6 uA/um and 20 uA
      - 28 ohm/um
      - 0.8
      - 0.8
-   * - Stack M2 to M5, next to that buffer
+     - 6.5
+   * - Stack M2 to M5
      - 22 uA
      - 46 ohm
      - 1.0
      - 1.0
-   * - M5 strap between M8 straps 12 um apart, fed from both ends
+     - 0.8
+   * - M5 strap between M8 straps 12 um apart
      - 71 uA a segment (band)
      - 3.9 ohm/um
      - 0.4
      - 1.2
+     - 2.0
    * - Stack M5 to M8, two cuts a via
      - 71 uA (band)
      - 14.1 ohm
      - 1.0
      - 3.0
-   * - M8 strap between M9 straps 9 um apart
-     - 26 uA/um (band)
+     - 1.5
+   * - M8 from the bump's M9 straps along the band
+     - up to 4 mA a strap
      - 0.2 ohm/um
      - 0.05
      - 0.15
-   * - Spreading in M8 and M9 from a bump (17% and 22% cover, 2.1 ohm/sq,
-       3 feed points on about 4 um, 36 um to the next bump)
+     - 5.0
+   * - Bump feed and spreading in M9
      - 10.1 mA
      - 0.56 ohm
      - 5.7
      - 5.7
+     - 0.2
    * - Sum
      -
      -
      - 8.9, 1.3%
      - 11.9, 1.7%
+     - 15.9, 2.27%
+
+The measured worst cell is a filler in the row just above bank 1's 64x28, and
+two parts of the derivation were wrong. The current leaves a bump's M9 straps
+within a few microns and runs east and west in M8, because M9 runs north to
+south across a band only 82 um tall, so the spreading belongs to M8 and not
+to M9. And the rails and M5 straps next to a 64x28 carry that SRAM's current
+as well as the cells'. At the worst 64x28 itself the measured parts were
+M4 bars and their cuts 5.5 mV (VSS 8.7), M5 straps 6.2 mV (VSS 11.1), stacks
+2.7 mV, M8 6.5 mV and M9 1.3 mV, 22.1 mV in all (VSS 25.0 mV), none of it
+derived before. The record "Top static drop" gives the breakdown of both
+rails and the fixes: the band's M9 and extra M8 straps, and the 64x28 straps.
 
 Under a 64x256, 12 straps of each net cross the 61 bars, and each carries
 0.4 mA to stacks 12 um apart, which adds about 2 mV. The VDDS path of the top
