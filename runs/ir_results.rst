@@ -16,7 +16,7 @@ fed over its M6 pins, the top over the bump map's feed points on M9
 The specification's limit is 3% at 1.25 times peak power. Drop is linear in
 current, so the figures at 1.25 times peak are those at peak times 1.25.
 
-Slice (run ``slice_7``)
+Slice (run ``slice_8``)
 -----------------------
 
 ========= ========== ===================== ============ ==================================
@@ -32,7 +32,7 @@ VSS       55.2 mW    0.327% (2.29 mV)      0.409%       read queue's 64x21 (145.
 .. image:: mds_slice_drop_VSS.png
    :alt: Slice VSS drop map, blue at no drop, red at 0.4%
 
-Top (run ``top_6``)
+Top (run ``top_8``)
 -------------------
 
 The top feeds VDD and VSS to its own cells and SRAMs and VDDS to the four
@@ -43,19 +43,19 @@ slices'.
 ========= ========== ===================== ============ ==========================================
 Rail      Power      Worst drop at peak    At 1.25 x    Where
 ========= ========== ===================== ============ ==========================================
-VDD       98.1 mW    3.161% (22.1 mV)      3.95%        bank 0's 64x28 (145.1, 279.0); cells at
-                                                        most 15.8 mV (2.26%), at the band's north
-                                                        edge beside the 64x28s
-VDDS      220.9 mW   1.848% (12.9 mV)      2.31%        slice 0's supply pins (78.1, 115.0)
-VSS       319.0 mW   3.569% (25.0 mV)      4.46%        bank 1's 64x28 (306.2, 279.4); cells at
-                                                        most 14.1 mV (2.01%)
+VDD       98.1 mW    2.591% (18.1 mV)      3.24%        bank 3's 64x28 (628.5, 279.0)
+VDDS      220.9 mW   1.852% (13.0 mV)      2.32%        slice 0's supply pins (78.1, 115.0)
+VSS       319.0 mW   3.163% (22.1 mV)      3.95%        bank 1's 64x28 (306.2, 279.4)
 ========= ========== ===================== ============ ==========================================
 
-The four 64x28 SRAMs stand 5 to 9 mV below the cells around them on both
-rails, while the 64x256s, which draw almost four times their power, stand at
-most 14.2 mV. Of the 274,269 VDD nodes, 337 cell pins are over 14 mV, all in
-the north band. VDDS is counted at the slices' pins only, so its map shows
-four points.
+The four 64x28 SRAMs are the worst points of both rails. The analysis feeds
+each one's current into its M4 bars at the macro's centre, and the core's M5
+straps cross it only every 2.7 um; the record "Top static drop" breaks the
+drop down by part and gives the fixes. Release 1.1 gave the band's M9 to VDD
+and VSS and added M8 straps joined to M9 between the band's pairs, which took
+VDD from 3.161% and VSS from 3.569% (release 1.0, ``top_6``). With the
+64x28 straps that the ECO stage adds after the release (``top-42``), a
+partial sign-off (``top_9``) reads 2.093% on VDD and 2.077% on VSS.
 
 .. image:: mds_top_drop_VDD.png
    :alt: Top VDD drop map, blue at no drop, red at 2.0%
@@ -71,16 +71,15 @@ The drops of the two levels add on VDDS and VSS. VDD feeds the top alone.
 ========= ============== ============== ============== ============== =======
 Rail      Slice at peak  Top at peak    Sum at peak    Sum at 1.25 x  Limit
 ========= ============== ============== ============== ============== =======
-VDDS      0.356%         1.848%         2.204%         2.755%         3%
-VSS       0.327%         3.569%         3.896%         4.870%         3%
-VDD       --             3.161%         3.161%         3.951%         3%
+VDDS      0.356%         1.852%         2.208%         2.760%         3%
+VSS       0.327%         3.163%         3.490%         4.363%         3%
+VDD       --             2.591%         2.591%         3.239%         3%
 ========= ============== ============== ============== ============== =======
 
 VDDS meets the specification's 3% at 1.25 times peak. VSS and VDD do not,
-both at the top's 64x28 SRAMs; the record "Closure pass" gives the attempts.
-The sign-off's limit for the top is 2.0% on every rail, its share of the sum.
-VDD has no lower level to share with, so the specification leaves it 2.4% at
-peak; the 64x28s miss that as well, and the cells (2.26%) would meet it.
+both at the top's 64x28 SRAMs. The sign-off's limit for the top is 2.0% on
+every rail, its share of the sum. VDD has no lower level to share with, so
+the specification leaves it 2.4% at peak; the 64x28s miss that as well.
 
 The pictures are made by ``flow/drop_map.py`` (``make drop-maps``) from the
 pin voltages of the sign-off run's drop analysis; each pixel shows the worst

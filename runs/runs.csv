@@ -70,3 +70,13 @@ slice-7,mds_slice,signoff,44.5,0.0,11.2,96,0,16187,2026-12-21,release 1.0: signo
 top-26,mds_top,signoff,4.2,0.0,2.7,1508,0,145156,2026-12-21,release 1.0: signoff run --release on the build of f055f77: SIGNOFF FAIL on ir alone (30 passed)
 top-32,mds_top,signoff,16.6,0.0,2.1,1508,0,145123,2026-12-21,sign-off top_7 limited to slack and electrical (both pass); flat timing -1.5 ps at SS and hold +3.5 ps at FF; floorplan scan isolation reset and power-intent checks pass
 top-33,mds_top,eco,6.0,0.0,4.9,1508,0,,2026-12-21,as top-32 with a setup room of 20 ps (710 buffers and 1884 nets rerouted; 0 router violations); sign-off slack only: setup +16.1 ps but hold -0.8 ps at FF on host_rd_addr[29] to u_request_dist/rd_main[45] where the flow read at least +4.9 ps; not kept
+top-34,mds_top,eco,-55.9,,-1.5,955,0,,2026-12-21,64x28 macro grid of M5 straps 1.08 um apart in the grid stage with the band's M8 pairs closed up over the 64x28 row and its VDDS M9 given to VDD and VSS: placement and tree changed (395 early port registers at global route); router estimate of the drop 2.28% VDD 2.41% VSS; not kept
+top-35,mds_top,eco,-171.7,,4.0,913,0,,2026-12-21,as top-34 with four rows of cuts in the 64x28 stacks and M8 straps joined to M9 between the band's pairs: routed -172.0 ps; router estimate 1.92% VDD 1.96% VSS; not kept
+top-36,mds_top,eco,6.6,0.0,7.1,1508,0,145123,2026-12-21,release 1.0 grid with the band's VDDS M9 given to VDD and VSS and 13 M8 straps joined to M9 between the band's pairs: placement and tree as top-32; router estimate 2.40% VDD 3.13% VSS (release 1.1 grid)
+top-37,mds_top,eco,-26.0,,9.7,1353,202,,2026-12-21,as top-36 with two M5 straps of each net between the core's over each 64x28 and a VSS M8 strap over it added in the route stage: tree as top-32 but 202 Rect Only markers on M6 (stack fill not copied); router estimate 1.59% VDD 1.73% VSS; not kept
+top-38,mds_top,eco,-67.5,,9.3,1353,0,,2026-12-21,as top-37 with the stacks' M6 fill copied: routed -68.0 ps on slice 3 write data and request distributor inputs; not kept
+top-39,mds_top,eco,-10.2,,7.2,1496,0,,2026-12-21,as top-38 with one strap between: write-data outputs -10.2 ps in the flow and six pins over the slew limit; router estimate 1.78% VDD 1.91% VSS; not kept
+top-40,mds_top,eco,,,,1508,4,,2026-12-21,top-36 routed with the 64x28 straps of top-38 added in the ECO stage and the 771 nets over the 64x28s routed again: detailed route from 1119 violations down to 4 and oscillating; stopped after 14 minutes; not kept
+slice-8,mds_slice,signoff,44.5,0.0,11.2,96,0,16187,2026-12-21,release 1.1: make signoff on a clean checkout of 7cc5e9d (slice_8): SIGNOFF PASS (28 passed); same layout as slice-7
+top-41,mds_top,signoff,15.9,0.0,2.8,1508,0,145123,2026-12-21,release 1.1: make signoff on a clean checkout of 7cc5e9d (top_8): SIGNOFF OPEN on ir alone (VDD 2.591% VSS 3.163% VDDS 1.852%; 29 passed); flow 6.6 ps after the ECO stage with 716 hold buffers out; own checks all pass (flat timing +8.7 ps at SS, hold +4.2 ps at FF)
+top-42,mds_top,eco,6.6,0.0,7.4,1508,0,,2026-12-21,top-41 with one M5 strap of each net between the core's over each 64x28 and a VSS M8 strap above added in the ECO stage (41 straps and 521 vias; 771 nets over the 64x28s routed again; 0 router violations) (c433988); sign-off top_9 limited to ir slack electrical: slack and electrical pass (+14.3 ps at SS, +3.0 ps at FF); drop VDD 2.093% VSS 2.077%
