@@ -1014,14 +1014,14 @@ over them, with their stacks, blocked the M6 tracks that cross the banks.
 The drop analysis feeds each SRAM's current into its M4 bars at the macro's
 centre. A 64x28 draws 1.3 mA on 14.6 um, five times the current density of
 the band's cells, and only five core M5 straps of each net cross it. The ECO
-stage therefore adds one M5 strap of each net between each pair of core
-straps over every 64x28 (1.35 um apart in all), with vias to the bars of its
+stage therefore adds two M5 straps of each net between each pair of core
+straps over every 64x28 (0.9 um apart in all), with vias to the bars of its
 net, stacks into the VDD M8 strap that crosses the macro and into a VSS M8
 strap over the macro's upper half, and routes again only the nets whose route
 guides cross the macros (``flow/tag_grid.tcl``). Placed in the grid stage or
 before routing, such straps changed the top's routes and its timing. Release
-1.1 was built before this step; with it, the sign-off reads 2.09% on VDD and
-2.08% on VSS (record "Top static drop").
+1.1 was built before this step; with it, the sign-off reads 1.85% on VDD and
+1.87% on VSS (record "Top static drop").
 
 The drop of each part of the top's VDD path in the north band follows, as
 derived and as measured at the worst cell of release 1.0 (sign-off

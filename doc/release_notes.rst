@@ -1,6 +1,57 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is built from commit 7cc5e9d by ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on a clean checkout, followed by ``signoff run
+--release`` at both levels (run record ``runs/release_1_1.rst``). Its hand-off
+views are made as in release 1.0, below.
+
+Changes from release 1.0:
+
+* The top's north band has M9 straps of VDD and VSS only (those of VDDS end at
+  the slices' north edge) and 13 more M8 straps between its pairs, joined to
+  M9 alone. The placement, the clock tree and the bump map are those of
+  release 1.0.
+* The ECO stage takes hold buffers out of chains in front of an output port
+  within 30 ps of missing setup (716 buffers in all).
+* ``make drop-breakdown`` gives the top's drop part by part from the
+  sign-off's own analysis; the specification's power-grid derivation is
+  corrected by it (section "Power grid and IR drop").
+
+The slice is signed off (``SIGNOFF PASS``, run ``slice_8``, and under the
+release bars), with the figures of release 1.0: its layout is the same.
+
+Of the top (run ``top_8``), every check but the static drop passed: setup
+(+15.9 ps at SS) and hold (+2.8 ps at FF) in every mode and corner, the clock
+tree with 20.7 ps of port-register skew, slew and load, routing, DRC and LVS,
+equivalence, the testbench on RTL and netlist, coverage, mutants, crossings
+and the levels. Every own check passed: flat timing (+8.7 ps of setup at SS,
++4.2 ps of hold at FF), scan shift, reset, isolation, the power intent, the
+slice's timing models, and the floorplan and scan targets of both final
+layouts. Under the release bars the top fails on the static drop alone (30
+checks passed, the record's 19 figures among them).
+
+=============================== ================================== ===================================
+Item still open                 Figure (run)                       Cause
+=============================== ================================== ===================================
+Static drop, top, VDD           2.591% against 2% at peak          The analysis feeds each 64x28's
+                                (``top_8``), at bank 3's 64x28     1.3 mA into its M4 bars at the
+                                                                   macro's centre, and five core M5
+                                                                   straps of each net cross it
+Static drop, top, VSS           3.163% against 2% (``top_8``), at  As VDD
+                                bank 1's 64x28
+=============================== ================================== ===================================
+
+The flat timing item of release 1.0 is closed. The 64x28 straps that the
+commits after the release add in the ECO stage bring the drop to 1.846% on
+VDD, 1.869% on VSS and 1.852% on VDDS in a sign-off limited to the drop, slack
+and electrical (``top_10``, all three passed); they are not part of release
+1.1.
+
+
 Release 1.0
 -----------
 

@@ -54,8 +54,9 @@ straps cross it only every 2.7 um; the record "Top static drop" breaks the
 drop down by part and gives the fixes. Release 1.1 gave the band's M9 to VDD
 and VSS and added M8 straps joined to M9 between the band's pairs, which took
 VDD from 3.161% and VSS from 3.569% (release 1.0, ``top_6``). With the
-64x28 straps that the ECO stage adds after the release (``top-42``), a
-partial sign-off (``top_9``) reads 2.093% on VDD and 2.077% on VSS.
+64x28 straps that the ECO stage adds after the release (``top-43``), a
+sign-off limited to the drop, slack and electrical (``top_10``) reads 1.846%
+on VDD, 1.869% on VSS and 1.852% on VDDS, within 2% on every rail.
 
 .. image:: mds_top_drop_VDD.png
    :alt: Top VDD drop map, blue at no drop, red at 2.0%

@@ -76,7 +76,8 @@ top-36,mds_top,eco,6.6,0.0,7.1,1508,0,145123,2026-12-21,release 1.0 grid with th
 top-37,mds_top,eco,-26.0,,9.7,1353,202,,2026-12-21,as top-36 with two M5 straps of each net between the core's over each 64x28 and a VSS M8 strap over it added in the route stage: tree as top-32 but 202 Rect Only markers on M6 (stack fill not copied); router estimate 1.59% VDD 1.73% VSS; not kept
 top-38,mds_top,eco,-67.5,,9.3,1353,0,,2026-12-21,as top-37 with the stacks' M6 fill copied: routed -68.0 ps on slice 3 write data and request distributor inputs; not kept
 top-39,mds_top,eco,-10.2,,7.2,1496,0,,2026-12-21,as top-38 with one strap between: write-data outputs -10.2 ps in the flow and six pins over the slew limit; router estimate 1.78% VDD 1.91% VSS; not kept
-top-40,mds_top,eco,,,,1508,4,,2026-12-21,top-36 routed with the 64x28 straps of top-38 added in the ECO stage and the 771 nets over the 64x28s routed again: detailed route from 1119 violations down to 4 and oscillating; stopped after 14 minutes; not kept
+top-40,mds_top,eco,,,,1508,4,,2026-12-21,top-36 routed with the 64x28 straps of top-38 added in the ECO stage and the 771 nets over the 64x28s routed again: detailed route from 1119 violations down to 4 and oscillating; stopped after 14 minutes (run to its end as top-43)
 slice-8,mds_slice,signoff,44.5,0.0,11.2,96,0,16187,2026-12-21,release 1.1: make signoff on a clean checkout of 7cc5e9d (slice_8): SIGNOFF PASS (28 passed); same layout as slice-7
 top-41,mds_top,signoff,15.9,0.0,2.8,1508,0,145123,2026-12-21,release 1.1: make signoff on a clean checkout of 7cc5e9d (top_8): SIGNOFF OPEN on ir alone (VDD 2.591% VSS 3.163% VDDS 1.852%; 29 passed); flow 6.6 ps after the ECO stage with 716 hold buffers out; own checks all pass (flat timing +8.7 ps at SS, hold +4.2 ps at FF)
 top-42,mds_top,eco,6.6,0.0,7.4,1508,0,,2026-12-21,top-41 with one M5 strap of each net between the core's over each 64x28 and a VSS M8 strap above added in the ECO stage (41 straps and 521 vias; 771 nets over the 64x28s routed again; 0 router violations) (c433988); sign-off top_9 limited to ir slack electrical: slack and electrical pass (+14.3 ps at SS, +3.0 ps at FF); drop VDD 2.093% VSS 2.077%
+top-43,mds_top,eco,6.7,0.0,7.6,1508,0,,2026-12-22,as top-40 run to its end: two M5 straps of each net between the core's over each 64x28 added in the ECO stage (81 straps and 961 vias; 2591 nets routed again; 0 router violations after 21 minutes) (9f225c9); sign-off top_10 limited to ir slack electrical: all pass; drop VDD 1.846% VSS 1.869% VDDS 1.852%; setup +15.6 ps at SS and hold +4.0 ps at FF

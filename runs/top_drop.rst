@@ -110,6 +110,7 @@ Sign-off at peak            VDD          VSS          VDDS
 ``top_6``, release 1.0      3.161%       3.569%       1.848%
 ``top_8``, release 1.1      2.591%       3.163%       1.852%
 ``top_9``, ``top-42``       2.093%       2.077%       --
+``top_10``, ``top-43``      1.846%       1.869%       1.852%
 =========================== ============ ============ ============
 
 ========================================= ============ ============
@@ -131,7 +132,7 @@ and 1.73%, no better than the chess board.
 ------------
 
 The straps of fix 3 were tried at three points of the flow. The third is in
-the ECO stage since commit c433988, after release 1.1.
+the ECO stage since commits c433988 and 9f225c9, after release 1.1.
 
 - In the grid stage, as a macro grid at the slice's 1.08 um pitch with the
   band's pairs moved and closed up to lie over the 64x28 row (flow runs
@@ -158,7 +159,13 @@ the ECO stage since commit c433988, after release 1.1.
   electrical and read 2.093% on VDD and 2.077% on VSS, 0.7 and 0.5 mV over
   the 2% share.
 
-The 64x28s' own connection is still the largest part of the remaining drop.
 Two straps between read 1.59% and 1.73% in the router's estimate, where one
-strap read 1.78% and 1.91%, so the next step is the denser pattern with a
-routing that converges.
+strap read 1.78% and 1.91%, so the run of ``top-40`` was made again and let
+run to its end (``top-43``): the router came to no violation after 21
+minutes, in its 29th pass, and the flow's timing stayed at +6.7 ps of setup
+at SS and +7.6 ps of hold at FF. The sign-off limited to ``ir``, ``slack`` and
+``electrical`` (``top_10``) passes all three: 1.846% on VDD (12.9 mV at bank
+3's 64x28), 1.869% on VSS (13.1 mV at bank 1's), 1.852% on VDDS, +15.6 ps of
+setup at SS and +4.0 ps of hold at FF. This is the layout that ``make`` builds
+since 9f225c9. Its whole sign-off and the own checks were not run, and it is
+not a release.
