@@ -81,3 +81,5 @@ slice-8,mds_slice,signoff,44.5,0.0,11.2,96,0,16187,2026-12-21,release 1.1: make 
 top-41,mds_top,signoff,15.9,0.0,2.8,1508,0,145123,2026-12-21,release 1.1: make signoff on a clean checkout of 7cc5e9d (top_8): SIGNOFF OPEN on ir alone (VDD 2.591% VSS 3.163% VDDS 1.852%; 29 passed); flow 6.6 ps after the ECO stage with 716 hold buffers out; own checks all pass (flat timing +8.7 ps at SS, hold +4.2 ps at FF)
 top-42,mds_top,eco,6.6,0.0,7.4,1508,0,,2026-12-21,top-41 with one M5 strap of each net between the core's over each 64x28 and a VSS M8 strap above added in the ECO stage (41 straps and 521 vias; 771 nets over the 64x28s routed again; 0 router violations) (c433988); sign-off top_9 limited to ir slack electrical: slack and electrical pass (+14.3 ps at SS, +3.0 ps at FF); drop VDD 2.093% VSS 2.077%
 top-43,mds_top,eco,6.7,0.0,7.6,1508,0,,2026-12-22,as top-40 run to its end: two M5 straps of each net between the core's over each 64x28 added in the ECO stage (81 straps and 961 vias; 2591 nets routed again; 0 router violations after 21 minutes) (9f225c9); sign-off top_10 limited to ir slack electrical: all pass; drop VDD 1.846% VSS 1.869% VDDS 1.852%; setup +15.6 ps at SS and hold +4.0 ps at FF
+slice-8,mds_slice,signoff,44.5,0.0,11.2,96,0,16187,2026-12-22,release 1.1: signoff run --release on the build of 7cc5e9d: SIGNOFF PASS (29 passed)
+top-41,mds_top,signoff,15.9,0.0,2.8,1508,0,145123,2026-12-22,release 1.1: signoff run --release on the build of 7cc5e9d: SIGNOFF FAIL on ir alone (30 passed)
