@@ -38,7 +38,7 @@ slice-5,mds_slice,route,52.1,0.0,4.0,37,0,16153,2026-12-20,M5 straps 1.08 um apa
 slice-6,mds_slice,route,51.3,0.0,12.8,34,0,16237,2026-12-21,macro grid ends at the SRAM edge; request and response registers beside their pins (600 ps budgets); hold margin 20 ps; sign-off slice_3: setup +68.6 ps and hold +11.9 ps; IR 0.48% VDDS and 0.52% VSS; fails ir alone
 top-11,mds_top,route,-27.4,-914.0,0.1,1594,0,145154,2026-12-20,first routed top with slice-5 views; routed repair to -25.5 ps and hold +10.2 ps; sign-off top_1: setup -34.0 ps (151 endpoints; slice 3 ready to wr_main); slew 4.4 ns on the test_mode net; IR 11.7% VDD and 12.7% VSS; 333 M6.W.2 markers; clock slew 86.7 ps at TT
 top-12,mds_top,global_route,-245.4,-115689.9,-158.5,2704,,,2026-12-20,grid study: M5 straps 5.4 um and M8 straps 10 um apart; global route overflowed by 2704 tracks and missed setup by 245 ps; stopped and not kept
-top-13,mds_top,route,-31.0,-6078.8,-4.9,113,0,145703,2026-12-21,slice-6 views; M8/M9 2.0 um; six rows of cuts in the M5 to M8 stacks; hold repair stopped at its buffer limit (11610) after the tree; three routed repairs gave -115.8, -254.8 and -253.3 ps and were not kept; sign-off top_2
+top-13,mds_top,route,-31.0,-6078.8,-4.9,113,0,145703,2026-12-21,"slice-6 views; M8/M9 2.0 um; six rows of cuts in the M5 to M8 stacks; hold repair stopped at its buffer limit (11610) after the tree; three routed repairs gave -115.8, -254.8 and -253.3 ps and were not kept; sign-off top_2"
 slice-7,mds_slice,route,32.4,0.0,10.8,96,0,16187,2026-12-21,M5 straps 2.7 um apart; sign-off ir alone: 0.356% VDDS and 0.327% VSS; whole runs slice_4 (fails record alone) and slice_5
 top-14,mds_top,global_route,-418.1,-30752.3,9.6,4835,,,2026-12-21,grid study: M5 2.7 um; M8 pairs every 6 um; SRAM straps 2.16 um with stacks; M7 2.7 um; stopped and not kept
 top-15,mds_top,place,-144.0,,,1679,,,2026-12-21,grid study at placement: as top-14 with two cuts a via and M7 5.4 um (route check)
@@ -78,8 +78,8 @@ top-38,mds_top,eco,-67.5,,9.3,1353,0,,2026-12-21,as top-37 with the stacks' M6 f
 top-39,mds_top,eco,-10.2,,7.2,1496,0,,2026-12-21,as top-38 with one strap between: write-data outputs -10.2 ps in the flow and six pins over the slew limit; router estimate 1.78% VDD 1.91% VSS; not kept
 top-40,mds_top,eco,,,,1508,4,,2026-12-21,top-36 routed with the 64x28 straps of top-38 added in the ECO stage and the 771 nets over the 64x28s routed again: detailed route from 1119 violations down to 4 and oscillating; stopped after 14 minutes (run to its end as top-43)
 slice-8,mds_slice,signoff,44.5,0.0,11.2,96,0,16187,2026-12-21,release 1.1: make signoff on a clean checkout of 7cc5e9d (slice_8): SIGNOFF PASS (28 passed); same layout as slice-7
-top-41,mds_top,signoff,15.9,0.0,2.8,1508,0,145123,2026-12-21,release 1.1: make signoff on a clean checkout of 7cc5e9d (top_8): SIGNOFF OPEN on ir alone (VDD 2.591% VSS 3.163% VDDS 1.852%; 29 passed); flow 6.6 ps after the ECO stage with 716 hold buffers out; own checks all pass (flat timing +8.7 ps at SS, hold +4.2 ps at FF)
-top-42,mds_top,eco,6.6,0.0,7.4,1508,0,,2026-12-21,top-41 with one M5 strap of each net between the core's over each 64x28 and a VSS M8 strap above added in the ECO stage (41 straps and 521 vias; 771 nets over the 64x28s routed again; 0 router violations) (c433988); sign-off top_9 limited to ir slack electrical: slack and electrical pass (+14.3 ps at SS, +3.0 ps at FF); drop VDD 2.093% VSS 2.077%
+top-41,mds_top,signoff,15.9,0.0,2.8,1508,0,145123,2026-12-21,"release 1.1: make signoff on a clean checkout of 7cc5e9d (top_8): SIGNOFF OPEN on ir alone (VDD 2.591% VSS 3.163% VDDS 1.852%; 29 passed); flow 6.6 ps after the ECO stage with 716 hold buffers out; own checks all pass (flat timing +8.7 ps at SS, hold +4.2 ps at FF)"
+top-42,mds_top,eco,6.6,0.0,7.4,1508,0,,2026-12-21,"top-41 with one M5 strap of each net between the core's over each 64x28 and a VSS M8 strap above added in the ECO stage (41 straps and 521 vias; 771 nets over the 64x28s routed again; 0 router violations) (c433988); sign-off top_9 limited to ir slack electrical: slack and electrical pass (+14.3 ps at SS, +3.0 ps at FF); drop VDD 2.093% VSS 2.077%"
 top-43,mds_top,eco,6.7,0.0,7.6,1508,0,,2026-12-22,as top-40 run to its end: two M5 straps of each net between the core's over each 64x28 added in the ECO stage (81 straps and 961 vias; 2591 nets routed again; 0 router violations after 21 minutes) (9f225c9); sign-off top_10 limited to ir slack electrical: all pass; drop VDD 1.846% VSS 1.869% VDDS 1.852%; setup +15.6 ps at SS and hold +4.0 ps at FF
 slice-8,mds_slice,signoff,44.5,0.0,11.2,96,0,16187,2026-12-22,release 1.1: signoff run --release on the build of 7cc5e9d: SIGNOFF PASS (29 passed)
 top-41,mds_top,signoff,15.9,0.0,2.8,1508,0,145123,2026-12-22,release 1.1: signoff run --release on the build of 7cc5e9d: SIGNOFF FAIL on ir alone (30 passed)
