@@ -16,7 +16,7 @@ fed over its M6 pins, the top over the bump map's feed points on M9
 The specification's limit is 3% at 1.25 times peak power. Drop is linear in
 current, so the figures at 1.25 times peak are those at peak times 1.25.
 
-Slice (run ``slice_8``)
+Slice (run ``slice_9``)
 -----------------------
 
 ========= ========== ===================== ============ ==================================
@@ -32,8 +32,8 @@ VSS       55.2 mW    0.327% (2.29 mV)      0.409%       read queue's 64x21 (145.
 .. image:: mds_slice_drop_VSS.png
    :alt: Slice VSS drop map, blue at no drop, red at 0.4%
 
-Top (run ``top_8``)
--------------------
+Top (run ``top_12``)
+--------------------
 
 The top feeds VDD and VSS to its own cells and SRAMs and VDDS to the four
 slices, which it sees as blocks, each drawing its own run's 55.2 mW. The
@@ -43,20 +43,20 @@ slices'.
 ========= ========== ===================== ============ ==========================================
 Rail      Power      Worst drop at peak    At 1.25 x    Where
 ========= ========== ===================== ============ ==========================================
-VDD       98.1 mW    2.591% (18.1 mV)      3.24%        bank 3's 64x28 (628.5, 279.0)
+VDD       98.1 mW    1.846% (12.9 mV)      2.31%        bank 3's 64x28 (628.5, 279.0)
 VDDS      220.9 mW   1.852% (13.0 mV)      2.32%        slice 0's supply pins (78.1, 115.0)
-VSS       319.0 mW   3.163% (22.1 mV)      3.95%        bank 1's 64x28 (306.2, 279.4)
+VSS       319.0 mW   1.869% (13.1 mV)      2.34%        bank 1's 64x28 (306.2, 279.4)
 ========= ========== ===================== ============ ==========================================
 
-The four 64x28 SRAMs are the worst points of both rails. The analysis feeds
-each one's current into its M4 bars at the macro's centre, and the core's M5
-straps cross it only every 2.7 um; the record "Top static drop" breaks the
-drop down by part and gives the fixes. Release 1.1 gave the band's M9 to VDD
-and VSS and added M8 straps joined to M9 between the band's pairs, which took
-VDD from 3.161% and VSS from 3.569% (release 1.0, ``top_6``). With the
-64x28 straps that the ECO stage adds after the release (``top-43``), a
-sign-off limited to the drop, slack and electrical (``top_10``) reads 1.846%
-on VDD, 1.869% on VSS and 1.852% on VDDS, within 2% on every rail.
+The four 64x28 SRAMs are still the worst points of VDD and VSS. The analysis
+feeds each one's current into its M4 bars at the macro's centre, and the
+core's M5 straps alone cross it only every 2.7 um; the record "Top static
+drop" breaks the drop down by part and gives the fixes. Release 1.1 gave the
+band's M9 to VDD and VSS and added M8 straps joined to M9 between the band's
+pairs, which took VDD from 3.161% to 2.591% and VSS from 3.569% to 3.163%
+(``top_6`` to ``top_8``). Release 1.2 adds two M5 straps of each net between
+the core's over each 64x28 in the ECO stage, with stacks into M8 above, which
+brings both rails within 2%.
 
 .. image:: mds_top_drop_VDD.png
    :alt: Top VDD drop map, blue at no drop, red at 2.0%
@@ -73,14 +73,13 @@ The drops of the two levels add on VDDS and VSS. VDD feeds the top alone.
 Rail      Slice at peak  Top at peak    Sum at peak    Sum at 1.25 x  Limit
 ========= ============== ============== ============== ============== =======
 VDDS      0.356%         1.852%         2.208%         2.760%         3%
-VSS       0.327%         3.163%         3.490%         4.363%         3%
-VDD       --             2.591%         2.591%         3.239%         3%
+VSS       0.327%         1.869%         2.196%         2.745%         3%
+VDD       --             1.846%         1.846%         2.308%         3%
 ========= ============== ============== ============== ============== =======
 
-VDDS meets the specification's 3% at 1.25 times peak. VSS and VDD do not,
-both at the top's 64x28 SRAMs. The sign-off's limit for the top is 2.0% on
-every rail, its share of the sum. VDD has no lower level to share with, so
-the specification leaves it 2.4% at peak; the 64x28s miss that as well.
+Every rail meets the specification's 3% at 1.25 times peak. The sign-off's
+limit for the top is 2.0% on every rail, its share of the sum. VDD has no
+lower level to share with, so the specification would leave it 2.4% at peak.
 
 The pictures are made by ``flow/drop_map.py`` (``make drop-maps``) from the
 pin voltages of the sign-off run's drop analysis; each pixel shows the worst

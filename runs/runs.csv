@@ -83,3 +83,8 @@ top-42,mds_top,eco,6.6,0.0,7.4,1508,0,,2026-12-21,"top-41 with one M5 strap of e
 top-43,mds_top,eco,6.7,0.0,7.6,1508,0,,2026-12-22,as top-40 run to its end: two M5 straps of each net between the core's over each 64x28 added in the ECO stage (81 straps and 961 vias; 2591 nets routed again; 0 router violations after 21 minutes) (9f225c9); sign-off top_10 limited to ir slack electrical: all pass; drop VDD 1.846% VSS 1.869% VDDS 1.852%; setup +15.6 ps at SS and hold +4.0 ps at FF
 slice-8,mds_slice,signoff,44.5,0.0,11.2,96,0,16187,2026-12-22,release 1.1: signoff run --release on the build of 7cc5e9d: SIGNOFF PASS (29 passed)
 top-41,mds_top,signoff,15.9,0.0,2.8,1508,0,145123,2026-12-22,release 1.1: signoff run --release on the build of 7cc5e9d: SIGNOFF FAIL on ir alone (30 passed)
+top-43,mds_top,signoff,,,,1508,0,,2026-12-22,sign-off top_11 limited to drc lvs grid routing on the layout of top-43 in the development build: all four pass (DRC 0 on 428 windows)
+slice-9,mds_slice,signoff,44.5,0.0,11.2,96,0,16187,2026-12-22,release 1.2: make signoff on a clean checkout of 0bedd24 (slice_9): SIGNOFF PASS (27 passed; lock not applicable in that run and PASS when run alone); same layout as slice-7 and slice-8
+top-44,mds_top,signoff,15.6,0.0,4.0,1508,0,145123,2026-12-22,release 1.2: make signoff on a clean checkout of 0bedd24 (top_12): SIGNOFF PASS (29 passed; lock not applicable in that run and PASS when run alone); same layout as top-43; drop VDD 1.846% VSS 1.869% VDDS 1.852%; own checks all pass (flat timing +10.8 ps at SS and +4.7 ps hold at FF)
+slice-9,mds_slice,signoff,44.5,0.0,11.2,96,0,16187,2026-12-22,release 1.2: signoff run --release on the build of 0bedd24: SIGNOFF PASS (29 passed)
+top-44,mds_top,signoff,15.6,0.0,4.0,1508,0,145123,2026-12-22,release 1.2: signoff run --release on the build of 0bedd24: SIGNOFF PASS (31 passed)

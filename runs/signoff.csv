@@ -24,11 +24,11 @@ mds_top,core_area_um2,205577
 mds_top,die_area_um2,207703
 mds_top,excepted_endpoints,1272
 mds_top,exceptions,30
-mds_top,hold_slack_ns,0.00281
+mds_top,hold_slack_ns,0.003984
 mds_top,max_delays_ns,1
 mds_top,period_ns,1
-mds_top,power_mw,318.974
-mds_top,setup_slack_ns,0.01589
+mds_top,power_mw,318.971
+mds_top,setup_slack_ns,0.015562
 mds_top,synth_cells,29971
 mds_top,timed_endpoints,70980
-mds_top,wire_length_um,1.31671e+06
+mds_top,wire_length_um,1.30729e+06
