@@ -118,7 +118,8 @@ in ``tests/top`` runs the top with a stand-in for each slice.
      - The run record of the slice's first placement (global-route
        overflow). The closure record: with M5 straps every 2.7 um the slice
        routes with 96 tracks of global-route overflow and no router violation
-       (runs slice-7 and slice-8, the layouts of releases 1.0 and 1.1).
+       (runs slice-7, slice-8 and slice-9, the layouts of releases 1.0 to
+       1.2).
    * - DR-9
      - Medium
      - M7 runs north to south, so the top has no east-west layer over the
@@ -132,8 +133,11 @@ in ``tests/top`` runs the top with a stand-in for each slice.
        down from 3,390 tracks to 126. The closure record: every stack of the
        power grid puts a pad on the band's M6, which limits the grid; the
        routed top has 1,508 tracks of global-route overflow and no router
-       violation (runs top-26 and top-41, the layouts of releases 1.0 and
-       1.1, whose added band straps on M8 and M9 have no stack).
+       violation (runs top-26, top-41 and top-44, the layouts of releases
+       1.0 to 1.2). The band straps that release 1.1 adds on M8 and M9 have
+       no stack. The stacks of the 64x28 straps of release 1.2 stand over
+       the four 64x28s only, and the 2,591 nets that cross them are routed
+       again in the ECO stage with no router violation.
    * - DR-10
      - Medium
      - At 29,000 cells and 48% utilisation, about 5,000 scan flops and the XOR

@@ -10,14 +10,14 @@ keep-out at its south-east corner. The ports, registers, resets and power
 sequence are specified in Ortolan-MDS interfaces, and the floorplan and clocking
 in the Ortolan-MDS design specification.
 
-This is release 1.0. The slice is signed off, and the top is not: the open
-items are listed at the end, with their figures.
+This is release 1.2. Both levels are signed off, and the figures below are
+from its runs unless a run of an earlier release is named.
 
 Outline and pins
 ----------------
 
 The outline was frozen with the RTL. Figures are from the design
-specification's outlines, which the layouts of runs ``slice_7`` and ``top_6``
+specification's outlines, which the layouts of runs ``slice_9`` and ``top_12``
 keep.
 
 ============= ====================== ==========================================
@@ -72,7 +72,7 @@ Bumps are on a 50 um grid of 13 columns and 6 rows, centred on the die from
 only, VDD and VSS bumps over the north band and the east strip, and supply and
 ground alternate as on a chess board. VSS is the ground of both domains and is
 joined in metal. The map below gives the rail of each site, north at the top.
-Figures from the bump map of release 1.1, which is the map of release 1.0
+Figures from the bump map of release 1.2, which is the map of releases 1.0 and 1.1
 (``signoff/mds_top.sources.toml``, written by ``make bumps``).
 
 ======== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
@@ -120,7 +120,7 @@ and the top holds every valid and ready that it drives into the slice low, so
 no handshake completes on one side only. A four-state simulation of the final
 netlists, with every slice output unknown after isolation, shows no top output
 or always-on flop unknown (``make check-isolation`` on the layouts of runs
-``slice_7`` and ``top_6``, with all four slices and with slice 0 alone off).
+``slice_9`` and ``top_12``, with all four slices and with slice 0 alone off).
 
 The rail must follow the register steps given in Ortolan-MDS interfaces,
 section Power-down and power-up:
@@ -142,23 +142,24 @@ Clocks
 registers and, through each slice's clock gate, to the registers inside the
 slices. ``clk_csr`` (125 MHz, asynchronous to ``clk_core``) enters on the west
 edge and clocks the register block only. Both run at 10 ns in ``shift``.
-Figures from flat timing of the layouts of runs ``slice_7`` and ``top_6``
-(derates included), and from the sign-off run ``top_6`` (mean arrival and
-port skew, without derates), in ps from the clock port.
+Insertion delays are from flat timing of the layouts of runs ``slice_7`` and
+``top_6`` of release 1.0 (derates included), whose clock tree the later
+releases keep, and the mean arrival and port skew from the sign-off run
+``top_12`` (without derates), in ps from the clock port.
 
 ============ ======= ========================================= ===============
 Clock        Corner  Insertion delay                           Mean arrival,
                                                                port skew
 ============ ======= ========================================= ===============
-``clk_core`` SS      580 at the bank SRAMs to 751 at the       685; 1,881 port
-                     registers of both levels                  registers, 20.6
+``clk_core`` SS      580 at the bank SRAMs to 751 at the       689; 1,881 port
+                     registers of both levels                  registers, 22.6
                                                                at most
-``clk_core`` FF      318 to 422, SRAMs included                371; 12.0
-``clk_csr``  SS      149 to 176                                162; 2.0
+``clk_core`` FF      318 to 422, SRAMs included                373; 14.1
+``clk_csr``  SS      149 to 176                                164; 2.0
 ============ ======= ========================================= ===============
 
 Clock your registers on each interface at the block's mean arrival, about
-685 ps after the ``clk_core`` port at SS, because the port budgets count from
+689 ps after the ``clk_core`` port at SS, because the port budgets count from
 that mean.
 
 Slice timing model
@@ -246,7 +247,7 @@ Scan
 The block has 41 chains. The placement stage writes each level's chain order
 to ``scan_chains.txt`` beside its database. Chain lengths are from the design
 specification, section Scan. The netlist scan shift checks on the layouts of
-runs ``slice_7`` and ``top_6`` shifted all 41 chains, 41,412 flops, in the
+runs ``slice_9`` and ``top_12`` shifted all 41 chains, 41,412 flops, in the
 order stitched.
 
 =================== ============= ========== ================================
@@ -295,35 +296,19 @@ Each level has one SPEF for all three corners. The kit's extraction rules hold
 one model, so the router's extraction gives the same resistance and capacitance
 at every corner.
 
-Open items
-----------
+Sign-off
+--------
 
-Figures from the sign-off runs ``slice_7`` and ``top_6`` of release 1.0 and
-the flat timing of their layouts, as listed in ``signoff/pending``.
+Both levels pass the sign-off in the runs ``slice_9`` and ``top_12`` of
+release 1.2, and under its release bars, with nothing in
+``signoff/pending``. Flat timing of the two layouts passes with +10.8 ps of
+setup at SS on the memory write-data outputs and +4.7 ps of hold at FF, so the
+output budgets need no margin beyond the specification's.
 
-=========================== =========================== =======================
-Item                        Figure                      Run
-=========================== =========================== =======================
-Top static drop, VDD        3.161% against 2% at peak,  ``top_6``
-                            at the banks' 64x28 SRAMs;
-                            cells at most 2.26%
-Top static drop, VSS        3.569% against 2% at peak,  ``top_6``
-                            at the banks' 64x28 SRAMs;
-                            cells at most 2.01%
-Flat timing                 setup -27.1 ps at SS on     ``slice_7`` with
-                            memory write data outputs;  ``top_6``
-                            hold +1.4 ps at FF
-=========================== =========================== =======================
-
-The sign-off times the top's outputs with the late clock arrival at the port
-budgets' reference register, and passes them (+4.2 ps at SS); flat timing
-takes the early arrival, as the router does, and finds the write-data outputs
-short. Until that is closed, leave those outputs 27 ps of margin on your side
-of the budget.
-
-The sum of the levels' drops on VDDS is 2.20% at peak (2.76% at 1.25 times
-peak), within the specification's 3%; on VSS it is 3.90% (4.87%), and VDD
-reads 3.16% (3.95%). The run record "Static IR drop of both rails at both
-levels" gives each rail, and the drop maps.
+The levels' drops add on VDDS and VSS. At peak the sum is 2.21% on VDDS
+(2.76% at 1.25 times peak) and 2.20% on VSS (2.75%), and VDD, which feeds the
+top alone, reads 1.85% (2.31%), all within the specification's 3%. The run
+record "Static IR drop of both rails at both levels" gives each rail, and the
+drop maps.
 
 The hand-off has no abstract or timing model of ``mds_top`` itself.

@@ -1019,9 +1019,9 @@ straps over every 64x28 (0.9 um apart in all), with vias to the bars of its
 net, stacks into the VDD M8 strap that crosses the macro and into a VSS M8
 strap over the macro's upper half, and routes again only the nets whose route
 guides cross the macros (``flow/tag_grid.tcl``). Placed in the grid stage or
-before routing, such straps changed the top's routes and its timing. Release
-1.1 was built before this step; with it, the sign-off reads 1.85% on VDD and
-1.87% on VSS (record "Top static drop").
+before routing, such straps changed the top's routes and its timing. With
+them the sign-off of release 1.2 reads 1.85% on VDD and 1.87% on VSS at peak
+(run ``top_12``, record "Top static drop").
 
 The drop of each part of the top's VDD path in the north band follows, as
 derived and as measured at the worst cell of release 1.0 (sign-off

@@ -1,6 +1,41 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is built from commit 0bedd24 by ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on a clean checkout, followed by ``signoff run
+--release`` at both levels (run record ``runs/release_1_2.rst``). Its hand-off
+views are made as in release 1.0, below. Both levels are signed off.
+
+Changes from release 1.1:
+
+* The top's ECO stage adds two M5 straps of each net between the core's over
+  each of the banks' four 64x28 SRAMs, joined by V4 to the macro's M4 bars and
+  by stacks to the VDD M8 strap over it and to a VSS M8 strap over its upper
+  half (81 straps and 961 vias), and routes again only the 2,591 nets whose
+  routes cross them. The ECO stage's detailed routing takes 21 minutes.
+* The placement, the clock tree, the hold buffers (12,495), the bump map and
+  the slice's layout are those of release 1.1.
+
+The slice (run ``slice_9``) passes with the figures of release 1.0. The top
+(run ``top_12``) passes every check: setup (+15.6 ps at SS) and hold (+4.0 ps
+at FF) in every mode and corner, the clock tree with 22.6 ps of port-register
+skew, slew and load, the static drop at peak (1.846% on VDD, 1.869% on VSS,
+1.852% on VDDS, against 2%), routing, DRC and LVS, equivalence, the testbench
+on RTL and netlist, coverage, mutants, crossings and the levels. Every own
+check passes: flat timing (+10.8 ps of setup at SS, +4.7 ps of hold at FF),
+scan shift, reset, isolation, the power intent, the slice's timing models,
+and the floorplan and scan targets of both final layouts. Under the release
+bars both levels pass (31 checks at the top and 29 in the slice, the record's
+figures among them).
+
+Nothing is open. ``make signoff`` ran the lock check as not applicable,
+because the checkout had no locked copy of the limits beside it; it passed
+when run alone on the same checkout and in both release runs.
+
+
 Release 1.1
 -----------
 
