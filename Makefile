@@ -62,6 +62,10 @@ RTL_FILES_mds_top = $(TOP_RTL)
 BLOCK_LEFS_mds_top = $(BUILD)/mds_slice/mds_slice.lef
 BLOCK_LIBS_mds_top = $(BUILD)/mds_slice/mds_slice_ss.lib
 FAST_BLOCK_LIBS_mds_top = $(BUILD)/mds_slice/mds_slice_ff.lib
+# The top builds its clock trunk at the tree stage and balances its taps there and at the routing
+# stage (flow/clock_trunk.tcl, flow/clock_taps.tcl); the slice's stages don't read them
+CLOCK_TRUNK_mds_top = flow/clock_trunk.tcl flow/clock_taps.tcl
+CLOCK_TAPS_mds_top = flow/clock_taps.tcl
 BLOCK_CHAINS_mds_top = $(BUILD)/mds_slice/scan_chains.txt
 
 # Settings by stage: a stage reads its own file and those of the stages before it, and only these
@@ -158,10 +162,10 @@ CORNER_COMMON = constraints/%_func.sdc flow/open_corners.tcl flow/gates.tcl FORC
 corner_stage = $(call when_changed,FAST_LIBS="$(LIBS_ff)" FAST_BLOCK_LIBS="$(FAST_BLOCK_LIBS_$(2))" $(call level_env,$(2)) STAGE_IN=$< STAGE_OUT=$@ \
     $(call ROUTE,$(1),$(BUILD)/$(2)/$(1).log))
 
-$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/cts.tcl flow/clock_trunk.tcl flow/clock_taps.tcl $$(FAST_BLOCK_LIBS_$$*) $(SETTINGS_cts) $(CORNER_COMMON)
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/cts.tcl $$(CLOCK_TRUNK_$$*) $$(FAST_BLOCK_LIBS_$$*) $(SETTINGS_cts) $(CORNER_COMMON)
 	$(call corner_stage,cts,$*)
 
-$(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb flow/route.tcl flow/clock_balance.tcl flow/clock_taps.tcl $(SETTINGS_route) $(CORNER_COMMON)
+$(BUILD)/%/5_route.odb: $(BUILD)/%/4_cts.odb flow/route.tcl flow/clock_balance.tcl $$(CLOCK_TAPS_$$*) $(SETTINGS_route) $(CORNER_COMMON)
 	$(call corner_stage,route,$*)
 
 # Timing repair on the extracted wires, and detailed routing of the nets it touched; a copy where
