@@ -419,13 +419,17 @@ ci-summary:
 
 # Small pictures of the placed layouts for the records, one colour a unit
 .PHONY: pictures
-pictures: runs/mds_slice_place.png runs/mds_top_place.png runs/mds_slice_final.png runs/mds_top_final.png
+pictures: runs/mds_slice_place.png runs/mds_top_place.png runs/mds_slice_final.png runs/mds_top_final.png runs/mds_top_clock.png
 
 runs/mds_slice_place.png runs/mds_top_place.png: runs/%_place.png: $(BUILD)/%/3_place.odb flow/picture.py
 	$(call level_env,$*) $(PYTHON_EXE) flow/picture.py $(BUILD)/$*/3_place.def $@ --width $(if $(filter mds_top,$*),780,360)
 
 runs/mds_slice_final.png runs/mds_top_final.png: runs/%_final.png: $(BUILD)/%/6_final.odb flow/picture.py
 	$(call level_env,$*) $(PYTHON_EXE) flow/picture.py $(BUILD)/$*/6_final.def $@ --width $(if $(filter mds_top,$*),780,360)
+
+# The top's clock tree: trunk, taps, delay buffers, clock gates and the tree builder's buffers
+runs/mds_top_clock.png: $(BUILD)/mds_top/6_final.odb flow/clock_picture.py flow/picture.py
+	$(call level_env,mds_top) $(PYTHON_EXE) flow/clock_picture.py $(BUILD)/mds_top/6_final.def $@ --width 780
 
 # Drop maps of each rail at each level, from the last sign-off run's drop analysis
 DROP_MAPS := runs/mds_slice_drop_VDDS.png runs/mds_slice_drop_VSS.png \
