@@ -6,7 +6,13 @@ began. Each case was worked through the plan step by step with concrete lines,
 cycles, track counts and budgets, and only faults shown by a failing case were
 kept. The plan was then fixed, and a second review of the fixed plan found
 DR-11 and DR-12. Every fix is part of the Ortolan-MDS design specification and
-the interface specification. The model tests are in ``model/tests`` (pytest),
+the interface specification. For release 1.3 the top's clock was redesigned
+from the floorplan. DR-13 and DR-14 are the faults of release 1.2's clock tree
+that the new structure must answer, and DR-15 to DR-22 come from a review of
+the new clocking section (specification, section "Clocks") against the
+requirements alone, done the same way before the structure's first layout.
+Flow runs are named as in the run list, and the run record "Top clock trunk"
+holds their figures. The model tests are in ``model/tests`` (pytest),
 ``test=NAME`` names a run of the top-level testbench, and the top smoke test
 in ``tests/top`` runs the top with a stand-in for each slice.
 
@@ -183,6 +189,130 @@ in ``tests/top`` runs the top with a stand-in for each slice.
        isolate is cleared and the read has reached the slice. A monitor in
        the same test fails any cycle in which a slice that is not isolated
        is reported idle in ``clk_core`` while it holds a request.
+
+   * - DR-13
+     - High
+     - The common-path credit covers only paths between two registers of the
+       top. A host input is timed from the mean clock arrival with none:
+       ``host_wr_data[51]`` has its reference at 344.4 ps (early) and its
+       capture at 387.4 ps (late) at FF in release 1.2, so it needs about 0.1
+       L + 8 ps plus the register's hold, with L the top registers' latency at
+       FF, and its 35 ps path keeps buffers unless L is about 210 ps or less.
+       Across the slice boundary only the trunk above the split between the
+       slice's branch and the top's is shared, so the spread is at least 0.1
+       (S + I), with I the slice's own insertion delay (172.6 ps at FF). These
+       classes held 5,849 hold buffers.
+     - The top's clock is a trunk from the port to the slices' clock gates and
+       to one band tap and one south tap a slice column, and the delay that
+       balances the band against the slices stands at the head of the band's
+       branch, shared by every band register. The slice's tree was made
+       shallower and stronger: I is 132.8 ps at FF. L stays at about 300 ps at
+       FF (DR-15), so the 210 ps aim is not met.
+     - Flow run slice-12 (I). Flow runs top-47 and top-48: groups within 10 ps
+       of each other at 301 to 311 ps at FF on the global routes, 5,417 hold
+       buffers in the top against 12,303 (register data of ``request_dist``
+       436, of ``response_merge`` 1,810). The release 1.3 sign-off's hold
+       slack at FF. The pending rows ``hold_buffers_top`` and
+       ``clock_latency_top``.
+   * - DR-14
+     - High
+     - The tree builder ignores latencies set on pins, does not balance trees
+       built per net against each other, and prices every clock wire on one
+       layer. A tap whose arrival is fixed before its leaves exist comes out
+       early or late: the south band's 48 clamp copies arrived about 60 ps
+       early in release 1.0 (port skew 50.8 ps).
+     - The leaves are built first, below taps placed at the centres of their
+       sinks. Each tap's latency is then measured at FF and SS on the built
+       leaves, and delay buffers at the tap or at a branch head balance the
+       groups, at the tree stage and again on the global routes ahead of hold
+       repair. The port-register balance runs after it.
+     - Flow run top-48: on the placement's estimates the south taps read 65 to
+       100 ps later than on the global routes, where they got 3 to 6 more
+       steps and stood within 10 ps of the band at FF. The release 1.3
+       sign-off's port-register skew.
+   * - DR-15
+     - High
+     - The target of about 210 ps at FF cannot be reached by the top's trunk.
+       The top's registers must meet the slices', so L is at least the latest
+       slice clock pin's arrival plus I. The far slice pins lie about 250 um of
+       trunk from the port (about 155 to 170 ps at FF), and I is 132.8 ps, so L
+       is about 290 ps or more; the band's registers alone, with I taken as 0,
+       come to about 245 ps through the band branch and a tap's leaf tree.
+     - The clocking section derives the floor and keeps the target; the
+       figure stands in the pending list with its best value and attempts.
+     - Flow runs top-48 to top-53: balanced groups at 266 to 314 ps at FF on
+       the global routes. The pending row ``clock_latency_top``.
+   * - DR-16
+     - High
+     - The balance only adds delay buffers. The tree stage balances on the
+       placement's estimates, which read the slices 25 to 45 ps and the south
+       taps 65 to 100 ps late at FF against the global routes (top-48), so the
+       band branch carries 4 steps that the global-route balance can't take
+       back, and the slices are then brought up to the band.
+     - Tried: the global-route balance first takes out the tree stage's delay
+       buffers and balances afresh. The groups come 15 ps lower, but the hold
+       repair added up to 70% more buffers, so the add-only balance stays.
+     - Flow runs top-49, top-50, top-52 and top-53 against top-48 (run record
+       "Top clock trunk"). Open.
+   * - DR-17
+     - Medium
+     - The trunk's layers are not set. The tree stage prices clock wires on M5,
+       while the trunk runs on M6 and M7, and the router may move any trunk
+       wire to another layer.
+     - No layer is forced. The balance on the global routes times the trunk on
+       the layers that the router gives it, and the ECO stage times it on the
+       extracted wires.
+     - Flow run top-48 (route and ECO stage logs). The release 1.3 sign-off's
+       clock checks. Open as to the layers themselves.
+   * - DR-18
+     - Medium
+     - The groups are balanced at FF only. The trunk's wire and the leaf trees
+       scale differently between corners, so groups level at FF can stand
+       apart at SS, where the port-register skew is judged.
+     - The balance prints every group's latency at SS beside FF, and the
+       sign-off judges the port-register skew at SS.
+     - Flow run top-48: at SS the balanced groups lie at 430.5 to 463.1 ps
+       (33 ps apart) on the global routes. The release 1.3 sign-off's
+       port-register skew at SS.
+   * - DR-19
+     - Medium
+     - Scan chains are stitched by location before the tree, so a chain can
+       hop between registers of different taps, whose clocks differ by the
+       groups' spread at FF, and shift-mode hold then needs buffers.
+     - Shift paths are timed and repaired with the rest (the flow times scan
+       paths at every stage). Ordering the chains after the tree was not done.
+     - Flow run top-48: 248 hold buffers end at scan inputs and 52 at a scan
+       input and logic. Open as to the chain order.
+   * - DR-20
+     - Medium
+     - A slice's latency is taken from the timing model's latest register
+       (``max_clock_tree_path``), while a tap's is the mean of its sinks, so a
+       balance of the two sets the slices' mean register ahead of the band's
+       by the slice's own spread.
+     - Kept as it is. The hold of the slice-to-band paths is repaired, and
+       flow runs top-52 and top-53 tried a deliberate lead of the band over
+       the slices instead (12 and 24 ps).
+     - Flow runs top-48, top-52 and top-53 (run record "Top clock trunk").
+       Open.
+   * - DR-21
+     - Low
+     - A host input's need of data delay was given as 0.1 L + 8 ps plus the
+       register's hold. The capturing register's own distance from the mean
+       arrival comes on top, and at the derived L the need stays above the
+       35 ps of the shortest host input paths. The section also stated that
+       the same holds for a host output with the sign reversed, which no case
+       showed.
+     - The clocking section counts the capturing register's distance from the
+       mean into the input's need and no longer states the output case.
+     - Flow run top-48: 436 hold buffers end at ``request_dist`` registers.
+   * - DR-22
+     - Low
+     - The SRAMs' early clock (one buffer above the nearest register leaf) is
+       set by the tree stage's own script, not by the trunk, and the SRAM
+       power and drop figures are estimates.
+     - Kept: the SRAMs hang on the leaf trees below the taps, one buffer above
+       the leaf, as before.
+     - Flow run top-48: 1,457 hold buffers end at SRAM inputs.
 
 Smaller points were fixed in the plan as well. Only the ``clk_core`` copies of
 isolate drive the clamps, gates and handshakes. The status is 4 bits at both
