@@ -76,3 +76,44 @@ hold buffer switches only with its path's data. The hold padding itself, about
 12,500 buffers, stays as a class; a shallower tree, or scan chains stitched
 within each clock leaf, would be the next steps at its cause, and neither was
 tried here.
+
+What changed in release 1.3
+---------------------------
+
+Release 1.3 takes the padding at its cause, the depth of the top's clock tree:
+the top's clock is a trunk from the port to the slices' clock gates and to
+one band tap and one south tap a slice column, and the slice's own tree is
+shallower (run records "Top clock trunk" and "Slice clock tree"). The counts
+below come from ``flow/hold_classes.tcl`` on the final databases, release 1.2
+from its record "Clock tree and hold padding of release 1.2", release 1.3 from
+flow runs ``top-48`` and ``slice-12``, whose layouts the release build
+repeats.
+
+=================================== ========= ========= ========= =========
+End of the chain                    Top 1.2   Top 1.3   Slice 1.2 Slice 1.3
+=================================== ========= ========= ========= =========
+Register data, ``request_dist``     3,391     436       --        --
+Register data, ``response_merge``   1,240     1,810     --        --
+Register data, ``csr``              12        0         --        --
+Register data, ``u_rq``             --        --        983       874
+Register data, ``u_wq``             --        --        726       779
+Register data, ``u_slice_ctrl``     --        --        248       251
+Scan input                          2,913     248       1,379     1,133
+Scan input and logic                97        52        110       109
+Output port                         1,048     0         --        --
+Slice input                         1,218     0         --        --
+SRAM input                          548       1,457     1,061     848
+Logic on the way                    1,836     1,414     895       686
+Total                               12,303    5,417     5,402     4,680
+=================================== ========= ========= ========= =========
+
+The top's host-input class, its scan chains, its output ports and its slice
+inputs lose nearly all their padding with the lower latency. The paths from
+the slices into ``response_merge`` gain 570 buffers: the balance sets a
+slice's latest register level with the band's mean, so the slices' registers
+are on the mean reached earlier than the band's, by the slice's own spread
+(design review DR-20), and the run record "Top clock trunk" shows this class
+moving by up to 2,260 buffers between trials. The SRAM inputs gain 909; their
+cause was not traced. The top's standard cells without blocks,
+taps and fill fall from 7,622.0 to 6,936.5 um2, of which the hold buffers
+take 451.2 um2 (6.5%) against 1,045.2 um2.
