@@ -91,9 +91,10 @@ top-44,mds_top,signoff,15.6,0.0,4.0,1508,0,145123,2026-12-22,release 1.2: signof
 slice-12,mds_slice,eco,33.2,0.0,8.2,,0,,2026-12-22,slice tree of super-low threshold BUFx24/16f/12f with leaf clusters at most 20 um and double spacing above the leaves (2e023d0): insertion delay 132.8 ps at FF and 186.3 ps at SS from the timing model; 4680 hold buffers; reproduced exactly on a rebuilt machine from committed files
 top-47,mds_top,eco,61.6,0.0,3.8,2086,0,144409,2026-12-22,clock trunk from the floorplan on the slice-12 views (8537d4b): groups balanced at 305 to 314 ps at FF on the global routes; mean clock arrival of the port registers 473 ps at SS (689 in release 1.2); 5417 hold buffers; std cells 6936 um2; partial sign-off limited to slack electrical clocks: slack and clocks pass and one pin over its slew limit (0.336 ns at SS)
 top-48,mds_top,eco,61.6,0.0,3.8,2086,0,,2026-12-22,as top-47 rebuilt with the ECO stage's driver strengthening for slew (81b1f9a): three drivers a step stronger and one more; 17 nets routed again with no violation; 0 pins over their slew limit in the flow; not yet signed off
-slice-12,mds_slice,signoff,53.7,0.0,9.4,,0,,2026-12-22,whole sign-off of the slice-12 layout in the development build: SIGNOFF PASS (29 passed); 54.96 mW
+slice-12,mds_slice,signoff,53.7,0.0,9.4,,0,,2026-12-22,sign-off slice_10: whole run on the slice-12 layout in the development build: SIGNOFF PASS (29 passed); 54.96 mW
 top-49,mds_top,eco,57.3,0.0,8.4,1266,0,,2026-12-22,top-48 with each slice's clock gate put 1 um above the slice's north edge at its clock pin and the tree stage's 35 delay buffers taken out before a fresh balance on the global routes: groups at 283 to 296 ps at FF on the global routes; 9590 hold buffers; not adopted
 top-50,mds_top,eco,47.6,0.0,5.0,2086,0,,2026-12-22,top-48 with the fresh balance on the global routes alone: groups at 283 to 295 ps at FF; 9119 hold buffers (4070 in front of u_response_merge against 1810); not adopted
 top-51,mds_top,eco,58.9,0.0,8.1,1266,0,,2026-12-22,top-48 with the clock gates at their slices' pins alone: groups at 301 to 314 ps at FF; 9208 hold buffers; not adopted
 top-52,mds_top,eco,-34.1,,7.6,1246,0,,2026-12-22,top-50 with the band balanced 12 ps at FF ahead of the slices: band at 279 to 289 ps and slices at 297 to 305 ps; 5875 hold buffers; setup missed by 34.1 ps at SS; not adopted
 top-53,mds_top,eco,47.6,0.0,3.7,1175,0,,2026-12-22,top-50 with the band balanced 24 ps at FF ahead of the slices: band at 266 to 276 ps; 6387 hold buffers; not adopted
+top-48,mds_top,signoff,63.9,0.0,3.0,2086,0,,2026-12-22,sign-off top_13 on the top-48 layout in the development build without drc and the function checks: all 25 run pass; power 317.2 mW at TT (clock 6.73 mW); mean clock arrival 291.6 ps at FF and 428.1 ps at SS; port skew 40.8 ps; drop 1.859%; std cells 6936.8 um2
