@@ -138,29 +138,37 @@ powered for scan.
 Clocks
 ------
 
-``clk_core`` (1.0 GHz) enters at the north edge and is balanced to the top's
-registers and, through each slice's clock gate, to the registers inside the
-slices. ``clk_csr`` (125 MHz, asynchronous to ``clk_core``) enters on the west
-edge and clocks the register block only. Both run at 10 ns in ``shift``.
-Insertion delays are from flat timing of the layouts of runs ``slice_7`` and
-``top_6`` of release 1.0 (derates included), whose clock tree the later
-releases keep, and the mean arrival and port skew from the sign-off run
-``top_12`` (without derates), in ps from the clock port.
+``clk_core`` (1.0 GHz) enters at the north edge and runs on a trunk of
+repeated buffers to each slice's clock gate and to taps over the top's
+registers (specification, section "Clocks"); through each slice's clock gate
+it reaches the registers inside the slices. ``clk_csr`` (125 MHz,
+asynchronous to ``clk_core``) enters on the west edge and clocks the register
+block only. Both run at 10 ns in ``shift``. The figures are measured on the
+layouts of release 1.3 (flow runs ``slice-12`` and ``top-48``), in ps from the
+clock port, without derates: insertion delays by ``make clock-reports`` on the
+sign-off's extraction of ``top_13`` and ``slice_10``, the slices' registers as
+their clock pin's arrival plus the slice's own tree, and the mean arrival and
+port skew from the sign-off ``top_13``.
 
 ============ ======= ========================================= ===============
 Clock        Corner  Insertion delay                           Mean arrival,
                                                                port skew
 ============ ======= ========================================= ===============
-``clk_core`` SS      580 at the bank SRAMs to 751 at the       689; 1,881 port
-                     registers of both levels                  registers, 22.6
-                                                               at most
-``clk_core`` FF      318 to 422, SRAMs included                373; 14.1
-``clk_csr``  SS      149 to 176                                164; 2.0
+``clk_core`` SS      417 to 477 at the top's registers, 420 to 428.1; 1,881 port
+                     446 at the bank SRAMs, 232 to 259 at the  registers, 40.8
+                     slice pins and 169 to 191 more inside a   at most
+                     slice (about 401 to 449)
+``clk_core`` FF      284 to 317 at the top's registers, 282 to 291.6; 21.8
+                     300 at the SRAMs, 156 to 171 at the slice
+                     pins and 113 to 132 more inside a slice
+                     (about 269 to 303)
+``clk_csr``  SS      not measured by sink                      95.0; 1.0
 ============ ======= ========================================= ===============
 
 Clock your registers on each interface at the block's mean arrival, about
-689 ps after the ``clk_core`` port at SS, because the port budgets count from
-that mean.
+428 ps after the ``clk_core`` port at SS (689 ps in release 1.2), because the
+port budgets count from that mean. The latest port register at SS is a clamp
+copy, ``u_clamps3/north_copy[0]``, 40.8 ps after the mean.
 
 Slice timing model
 ------------------

@@ -533,33 +533,152 @@ Clocks
 ------
 
 ``clk_core`` enters near the centre of the north edge, at 0.45 of its width,
-between the host request and response pins. Its tree is balanced to the four
-slice clock pins and to the top's own sinks. At a slice clock pin the tree
-counts the slice's insertion delay from the slice timing model, so that
-it balances to the flops inside the slice. The top's sinks that exchange data
-with a slice get the same target. Each slice's ICG sits in the north band
-above the slice's clock pin. The SRAM clock pins join the register tree after
-it is built, on the leaf net of the nearest register driver of their own
-clock. In the slice they sit on the leaf itself. In the top they hang one
-buffer above it, so that their clock comes 25 ps (FF) to 40 ps (SS) before
-the registers', because their inputs need 50 ps of hold and on the leaf each
-took about five hold buffers.
+between the host request and response pins. Release 1.2 balanced it with the
+stock tree builder from the port to every top register and to the four slice
+clock pins, which carry the slice's insertion delay from its timing model. That
+tree reached the top's registers after 15 to 18 levels, at a mean of 378 ps at
+FF (run record "Clock tree and hold padding of release 1.2"), and its hold
+padding (12,303 buffers in the top) follows from that latency. Release 1.3
+builds the top's clock from the floorplan as described here.
 
-The tree builder reads the slice's insertion delay from the ``max_clock_tree_path``
-arcs of the slice's timing model (about 306 ps at SS), so it brings each slice
-clock pin in about that much earlier than the top's registers. With the slices
-in place, flat timing of the routed layouts of release 1.0 finds the bank SRAMs
-at 580 ps and the registers of both levels up to 751 ps at SS.
+Clock latency and hold
+~~~~~~~~~~~~~~~~~~~~~~
 
-The tree stage prices every clock wire on M5, but the wires to the south band
-cross the slices on M7 and arrive about 60 ps early. The port registers there
-(the clamps' isolate copies) are balanced on the global routes, ahead of hold
-repair, where the layers of the clock wires are known: each port register
-whose clock comes more than 30 ps before the mean of the port registers gets a
-buffer in front of its clock pin. The ECO stage checks the balance again on
-the extracted wires. In release 1.0 all 48 copies are balanced so, and the
-sign-off measured 20.6 ps of port-register skew at SS against the bound of
-50 ps.
+Every clock path carries 5% early and late derates, so two registers whose
+clock paths part at a point U ps above them (at FF) see their clocks up to
+0.1 U apart in a hold check. The common part above that point is credited back.
+Three cases set the structure:
+
+* Two top registers. The uncommon part runs from the point where their
+  branches part. On the release 1.2 tree that point lay near the root, so U was
+  close to the whole latency L.
+* A host input. Its budget counts from the mean clock arrival, so no common part
+  is credited. The capture register needs 0.1 L + 8 ps (uncertainty) + about 6
+  ps (register hold) of data delay, 51 ps at L = 378 ps, plus its own distance
+  from the mean arrival, while the input buffer and the request distributor's
+  gates give 35 to 47 ps.
+* A path across a slice boundary. Only the trunk above the split between the
+  slice's branch and the top's is shared, so U is at least S + I, where S is the
+  delay from that split to the slice clock pin and I the slice's own insertion
+  delay (166 ps mean, 177 ps latest register at FF in release 1.2).
+
+The top's registers must meet the slices' registers, so L is at least the
+latest slice clock pin's arrival plus I. The far slices' clock pins lie about
+250 um of trunk from the port. With repeated M6 and M7 wire at about 0.26 ps/um
+and the clock gate, they are reached at about 155 to 170 ps at FF, so with I at
+132.8 ps (flow run ``slice-12``) L is about 290 ps or more at FF; the band's
+registers alone would come to about 245 ps. An L of about 210 ps would need I
+of about 50 ps. The structure therefore does not rely on L alone: it shares the
+delay that balances the top against the slices among all top registers, and it
+sets the port registers' clock with respect to the mean.
+
+Trunk and taps
+~~~~~~~~~~~~~~
+
+The flow builds the trunk before the tree builder runs (``flow/clock_trunk.tcl``),
+from objects that it finds by query:
+
+.. list-table:: Clock groups of the top
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Fed from
+   * - Slice k (4)
+     - the slice's clock gate in ``slice_clock``, and behind it the slice
+     - the clock gates' branch
+   * - Band tap k (4)
+     - every top sink in the north band above slice k and in the channels' upper
+       half (the west end with ``csr`` joins tap 0)
+     - the band branch, through a driver between each pair of columns
+   * - South tap k (4)
+     - the clamps' isolate copies and other sinks in the south band below slice k
+     - the south branch, down the channel nearest the port
+
+One root buffer at the port feeds the three branches. Each tap buffer stands at
+the centre of its sinks. Trunk wires longer than 80 um get repeaters along the
+way that the wire takes: across on M6 in the band, down a channel on M7, across
+the south band. The tree builder then builds only the leaves below each tap, the
+way from the clock gates' branch to the four clock gates, and the ``clk_csr``
+tree, and its balancing of the clock gates counts the slices' insertion delay.
+
+The groups are then balanced at FF with delay buffers:
+
+1. the band taps with each other, and the slices with each other, each with
+   buffers in front of its tap or clock gate,
+2. the band as a whole against the slices, with buffers at the head of the band
+   branch (or of the clock gates' branch, if the slices come first),
+3. each south tap against the band.
+
+The delay of step 2 stands above every band tap, so any two band registers
+share it. Between two registers of one tap, U is the tap's own leaf tree (about
+110 ps at FF, 11 ps of derate spread). Between two band taps it is the band
+trunk below the branch head and the two leaf trees. The tree stage balances on
+the placement's wire estimates and the routing stage again on the global
+routes, ahead of hold repair, because the estimates read the slices 25 to 45
+ps and the south taps 65 to 100 ps later at FF than the global routes do (run
+record "Top clock trunk"). The balance only adds delay buffers: taking out the
+tree stage's buffers and balancing afresh on the global routes gave groups 15
+ps lower but up to 70% more hold buffers in the trials of that record.
+
+The SRAM clock pins keep their early clock, one buffer above the nearest register
+leaf, because their inputs need 50 ps of hold.
+
+Port registers
+~~~~~~~~~~~~~~
+
+The sign-off holds every register on a port path within 50 ps of the mean
+clock arrival at each corner. The flow keeps the balance that the port budgets
+need on the global routes and on the extracted wires: each port register whose
+clock comes more than 30 ps before the mean gets one buffer in front of its
+clock pin, where its paths have room.
+
+Slice tree
+~~~~~~~~~~
+
+The slice's own tree is built from its clock pin at the middle of its north
+edge with super-low threshold BUFx24, BUFx16f and BUFx12f, leaf clusters of at
+most 20 um and double spacing above the leaves. I is 132.8 ps at FF and 186.3
+ps at SS from the timing model (flow run ``slice-12``), against 172.6 ps at FF
+in release 1.2. The slice is signed off again, with its timing models,
+abstract and hand-off views made anew.
+
+Figures
+~~~~~~~
+
+.. list-table:: Clock figures of the top
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3 target
+     - Release 1.3 (flow run ``top-48``)
+   * - Hold buffers in the top
+     - 12,303
+     - 3,000 at most
+     - 5,417
+   * - Top registers' mean clock arrival at FF (sign-off)
+     - 373 ps
+     - about 210 ps or less
+     - 291.6 ps (sign-off ``top_13``); the groups stand at 301 to 311 ps on the global
+       routes
+   * - Top power at TT (sign-off)
+     - 319.0 mW
+     - lower
+     - 317.2 mW (sign-off ``top_13``), clock group 6.73 mW against 5.95
+   * - Slice insertion delay at FF (timing model)
+     - 172.6 ps
+     - lower
+     - 132.8 ps
+   * - Port-register skew (sign-off, SS)
+     - 22.6 ps
+     - 50 ps at most
+     - 40.8 ps (sign-off ``top_13``)
+
+The hold buffers and the latency miss their targets; both stand in the
+sign-off's pending list with their attempts. The measured padding by class is
+in the run record "Top clock trunk"; it was not recounted from the derived
+latencies before the first layout.
 
 ``clk_csr`` runs at 125 MHz, asynchronous to ``clk_core``. It enters on the
 west edge and clocks ``csr`` at the west end of the north band. The isolate and
