@@ -193,17 +193,18 @@ was written from the routed slice, and you need to know the following:
 
 ``make check-model`` compares every boundary arc of the models with the routed
 slice timed flat, each output looked up at 10 fF outside plus its pin's
-capacitance. Figures from that check on the views of the layout of flow run
-``slice-7``, in ps at an ideal clock edge: the model's insertion delay, and the
-largest differences, model less flat.
+capacitance. Figures from that check in the release 1.3 build, on the views
+of the layout of flow run ``slice-12``, in ps at an ideal clock edge: the
+model's insertion delay (rising edge, sharp clock), and the largest
+differences, model less flat.
 
 ================================ ========== ========== ==========
 Arc                              SS         TT         FF
 ================================ ========== ========== ==========
-Insertion delay, late            305.7      221.1      172.6
-Insertion delay, early           283.2      186.2      148.1
-Largest setup or hold difference -2.3       -2.3       -2.3
-Largest clock-to-output          +1.0       +0.5       +0.6
+Insertion delay, late            186.3      150.6      132.8
+Insertion delay, early           151.3      120.6      104.2
+Largest setup or hold difference -1.5       -1.5       -1.5
+Largest clock-to-output          +0.6       +0.4       +0.3
 difference
 Arcs over the limit of 5 ps and  0          0          0
 2%, of 13,008

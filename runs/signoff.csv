@@ -3,32 +3,32 @@ mds_slice,bench_cycles,7025
 mds_slice,bench_peak_end_ns,2445
 mds_slice,bench_peak_start_ns,445
 mds_slice,bench_slice_gbps,32
-mds_slice,cell_area_um2,9748.95
+mds_slice,cell_area_um2,9629.74
 mds_slice,core_area_um2,30292.1
 mds_slice,die_area_um2,31059.4
 mds_slice,excepted_endpoints,0
 mds_slice,exceptions,2
-mds_slice,hold_slack_ns,0.01123
+mds_slice,hold_slack_ns,0.009383
 mds_slice,period_ns,1
-mds_slice,power_mw,55.225
-mds_slice,setup_slack_ns,0.044543
+mds_slice,power_mw,54.9623
+mds_slice,setup_slack_ns,0.053721
 mds_slice,synth_cells,58859
 mds_slice,timed_endpoints,36772
-mds_slice,wire_length_um,609369
+mds_slice,wire_length_um,603000
 mds_top,bench_cycles,7025
 mds_top,bench_peak_end_ns,2445
 mds_top,bench_peak_start_ns,445
 mds_top,bench_slice_gbps,32
-mds_top,cell_area_um2,7622.26
+mds_top,cell_area_um2,6936.77
 mds_top,core_area_um2,205577
 mds_top,die_area_um2,207703
 mds_top,excepted_endpoints,1272
 mds_top,exceptions,30
-mds_top,hold_slack_ns,0.003984
+mds_top,hold_slack_ns,0.00295
 mds_top,max_delays_ns,1
 mds_top,period_ns,1
-mds_top,power_mw,318.971
-mds_top,setup_slack_ns,0.015562
-mds_top,synth_cells,29971
+mds_top,power_mw,317.198
+mds_top,setup_slack_ns,0.063941
+mds_top,synth_cells,30520
 mds_top,timed_endpoints,70980
-mds_top,wire_length_um,1.30729e+06
+mds_top,wire_length_um,1.3146e+06
