@@ -1,6 +1,46 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is built from commit 8dd458e by ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on a clean checkout beside the locked files, followed
+by ``signoff run --release`` at both levels (run record
+``runs/release_1_3.rst``). Its hand-off views are made as in release 1.0,
+below. Both levels are signed off. It is a power and area recovery: the RTL,
+the outlines, the bump pitch, the limits and the testbench are those of
+release 1.2.
+
+Changes from release 1.2:
+
+* The top's clock is a trunk that the flow builds from the floorplan before
+  the tree builder runs (``flow/clock_trunk.tcl``): one root buffer at the
+  port, repeated branches to the four slice clock gates, to one tap over the
+  band's registers and one over the south band's registers in each slice
+  column. The tree builder builds only the leaves below the taps, and the taps
+  and slices are balanced on their measured latencies at the tree stage and
+  again on the global routes, ahead of hold repair (``flow/clock_taps.tcl``).
+* The slice's tree uses super-low threshold BUFx24, BUFx16f and BUFx12f with
+  leaf clusters of at most 20 um: its insertion delay is 132.8 ps at FF
+  (172.6 ps in release 1.2), and it carries 4,680 hold buffers (5,402).
+* The 64x28 straps are part of the top's grid stage, so placement, tree and
+  routes are made around them, and the ECO stage routes 17 nets again in
+  place of 2,591. The ECO stage makes the drivers of pins over their slew
+  limit stronger in place of a full design repair, names both setup rooms of
+  its hold recovery, and stops with an error when the router leaves a
+  violation.
+* The top carries 5,417 hold buffers (12,303), 6,936.5 um2 of standard cells
+  (7,622.0) and draws 317.2 mW at TT (319.0). Its mean clock arrival is 428.1
+  ps at SS and 291.6 ps at FF (689 and 373), with 40.8 ps of port-register
+  skew at SS (22.6).
+
+Open against the release's own targets, in ``signoff/pending``: at most 3,000
+hold buffers in the top (``hold_buffers_top``, best 5,417) and a mean clock
+latency of about 210 ps at FF (``clock_latency_top``, 291.6 ps). Five trials
+after the trunk (flow runs ``top-49`` to ``top-53``) did not lower either
+without more hold buffers (run record "Top clock trunk").
+
 Release 1.2
 -----------
 

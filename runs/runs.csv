@@ -98,3 +98,7 @@ top-51,mds_top,eco,58.9,0.0,8.1,1266,0,,2026-12-22,top-48 with the clock gates a
 top-52,mds_top,eco,-34.1,,7.6,1246,0,,2026-12-22,top-50 with the band balanced 12 ps at FF ahead of the slices: band at 279 to 289 ps and slices at 297 to 305 ps; 5875 hold buffers; setup missed by 34.1 ps at SS; not adopted
 top-53,mds_top,eco,47.6,0.0,3.7,1175,0,,2026-12-22,top-50 with the band balanced 24 ps at FF ahead of the slices: band at 266 to 276 ps; 6387 hold buffers; not adopted
 top-48,mds_top,signoff,63.9,0.0,3.0,2086,0,,2026-12-22,sign-off top_13 on the top-48 layout in the development build without drc and the function checks: all 25 run pass; power 317.2 mW at TT (clock 6.73 mW); mean clock arrival 291.6 ps at FF and 428.1 ps at SS; port skew 40.8 ps; drop 1.859%; std cells 6936.8 um2
+slice-12,mds_slice,signoff,53.7,0.0,9.4,,0,,2026-12-22,release 1.3: make signoff on a clean checkout of 8dd458e beside the locked files (slice_11): SIGNOFF PASS (28 passed; lock run); same layout as slice-12; own checks all pass
+top-48,mds_top,signoff,63.9,0.0,3.0,2086,0,,2026-12-22,release 1.3: make signoff on a clean checkout of 8dd458e beside the locked files (top_14): SIGNOFF PASS (30 passed; lock run); same layout as top-48; 317.2 mW; drop VDD 1.859% VSS 1.838% VDDS 1.843%; own checks all pass (flat timing +49.3 ps at SS and +3.3 ps hold at FF)
+top-48,mds_top,signoff,63.9,0.0,3.0,2086,0,,2026-12-22,release 1.3: signoff run --release on the build of 8dd458e: SIGNOFF PASS (31 passed)
+slice-12,mds_slice,signoff,53.7,0.0,9.4,,0,,2026-12-22,release 1.3: signoff run --release on the build of 8dd458e: SIGNOFF PASS (29 passed)
