@@ -119,6 +119,7 @@ and passed::
 
 The slice's release run (20:25 to 20:49) passed::
 
+    PASS  lock         3 of 3 items passed, 0 s
     PASS  goals        2 of 2 items passed, 0 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS mds_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
