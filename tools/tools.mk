@@ -9,6 +9,9 @@ SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
 # one flow stage: $(call ROUTE,STAGE,LOG)
 ROUTE = $(ROUTER_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) flow/$(1).tcl
 
+# a router script outside the flow: $(call ROUTE_SCRIPT,SCRIPT,LOG)
+ROUTE_SCRIPT = $(ROUTER_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+
 # equivalence of a level's netlist with its RTL; the script's options are the tool's own words
 PROVE = $(PYTHON) tools/equiv.py
 
