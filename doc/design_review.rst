@@ -313,6 +313,52 @@ in ``tests/top`` runs the top with a stand-in for each slice.
      - Kept: the SRAMs hang on the leaf trees below the taps, one buffer above
        the leaf, as before.
      - Flow run top-48: 1,457 hold buffers end at SRAM inputs.
+   * - DR-23
+     - Medium
+     - CORRECTED_0 reads 500. ``rst_core_n`` falls, the counters clear and
+       captures stop, while the holding registers keep 500. A clear of slice 0
+       written and acknowledged during the reset leaves every read of 0x10
+       at 500 until the reset ends. Without a reset, a clear written on the
+       same ``clk_csr`` edge as a copy, crossing on a synchroniser of its own,
+       lets the core capture the old count one cycle before it clears, and
+       the first copy after the clear still carries it.
+     - The clear rides the refresh handshake: its mask is held while the
+       request is outstanding and applied at the capture that answers it.
+       Pending masks make the slice's counters read 0 until a copy of a
+       capture after the clear has landed, also during a core reset, and the
+       copy registers are never written by the clear. A copy that a core
+       reset acknowledged without a capture is told apart by the answered
+       request held beside the counts. The core-reset row of the interface
+       specification is amended.
+     - Bench run ``clear`` of the ECO's testbench: clear during a core reset,
+       clear swept over the phase of the copy, read in the first cycle after
+       the acknowledge.
+   * - DR-24
+     - Medium
+     - A new ``clk_core`` flop placed beside the ``clk_csr`` copy registers
+       and stitched into the nearest chain mixes clocks in one chain, and a
+       synchroniser's first stage at a chain's end fails the crossings check.
+     - Each new flop joins the nearest register of its own clock, in its
+       chain, and never follows a synchroniser's first stage. The chain list
+       is written again with the new lengths.
+     - The scan shift simulation of the ECO's netlist through every chain;
+       the crossings check of the ECO's sign-off configuration.
+   * - DR-25
+     - Medium
+     - The register block lies under the west end of the clock trunk. The
+       incremental router also moves neighbouring wires and trunks, so a
+       tap's latency shifts by a few ps and host-input hold, with no
+       common-path credit, fails at FF on endpoints the change never touched.
+       Routing workarounds that destroy more wires break a bound on rerouted
+       nets taken from the patch alone.
+     - Only the changed nets are routed, every other net held as special
+       wiring in a scratch session and the routes spliced back. The whole
+       top is timed in every mode at both corners after routing and repaired
+       with new cells only. The bound on rerouted nets counts the repair and
+       any workaround.
+     - The ``[frozen]`` clock-tree and rerouted-net figures and the
+       sign-off of the ECO's configuration at SS and FF in every mode; port
+       skew beside release 1.3's 40.8 ps.
 
 Smaller points were fixed in the plan as well. Only the ``clk_core`` copies of
 isolate drive the clamps, gates and handshakes. The status is 4 bits at both

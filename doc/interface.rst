@@ -246,7 +246,7 @@ Requests that meet
    * - A beat landing in the read queue while a drain or correction reads it
      - Internal: the landing beat goes first; the drain waits.
    * - A register access during a core reset
-     - Completes normally. Control registers keep their values. Counters read their last copied value or 0.
+     - Completes normally. Control registers keep their values. Counters read their last copied value, or 0 after a register reset or while a clear of their slice is in flight (section "Counter clear").
    * - Isolate set in mid-traffic
      - Every handshake with that slice stops on both sides; its state is kept while the rail is up, and the traffic continues without loss once isolate is cleared. Requests for that slice wait at the host port and block the channel.
 
@@ -277,6 +277,9 @@ Address Name                Bits Description                             Reset
 0x00    CTRL.SLICE_RESET    11:8 Bit k holds slice k in reset, with its  0000
                                  clock running
 0x01    STATUS.IDLE         3:0  Bit k: slice k is idle (read only)      1111
+0x02    COUNTER_CLEAR       3:0  Write 1 to bit k to clear slice k's     0
+                                 three counters; reads 0 (added in
+                                 release 1.4)
 0x10+4k CORRECTED_k         15:0 Lines of slice k with CORRECTED         0
 0x11+4k UNCORRECTABLE_k     15:0 Lines of slice k with UNCORRECTABLE     0
 0x12+4k TAG_MISMATCH_k      15:0 Lines of slice k with TAG_MISMATCH      0
@@ -300,9 +303,46 @@ cycles after it hands it over, so that IDLE never shows a gap between the
 two.
 
 The counters are kept in ``clk_core``, count up to 0xFFFF and stay there, and
-are cleared only by ``rst_core_n``. The register block holds a copy of them
-that it refreshes continuously through a handshake, and a read returns that
-copy, which is at most about 30 cycles of ``clk_csr`` old.
+are cleared by ``rst_core_n`` and by COUNTER_CLEAR. The register block holds a
+copy of them that it refreshes continuously through a handshake, and a read
+returns that copy, which is at most about 30 cycles of ``clk_csr`` old.
+
+Counter clear
+~~~~~~~~~~~~~
+
+A write to COUNTER_CLEAR with bit k set clears CORRECTED_k, UNCORRECTABLE_k
+and TAG_MISMATCH_k of slice k, and no other counter, while traffic runs. The
+clear rides the refresh handshake: the register block sends it with the next
+refresh request, and ``clk_core`` applies it at the capture that answers that
+request, within 8 cycles of ``clk_csr`` after the write is acknowledged
+while ``rst_core_n`` is high. From the acknowledge of the write on, the three
+registers of slice k read 0 until a copy captured after the clear has reached
+the register block, at most 16 cycles of ``clk_csr`` after the acknowledge
+while ``rst_core_n`` is high. They then read the events counted since the
+clear. A read after the acknowledge never returns a count from before the
+clear.
+
+.. list-table:: Counter clear cases
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - One write, one or more bits set
+     - Each slice named is cleared exactly once, all at the same ``clk_core`` edge. Other slices are not touched.
+   * - A write in the same ``clk_csr`` cycle as a refresh copy
+     - The copy still carries the counts from before the clear, but the slice's registers read 0 from the acknowledge on, as above.
+   * - Two writes for one slice before the first is applied
+     - They merge into one clear. A write after the first clear was sent gives a second clear.
+   * - An event of the slice in the ``clk_core`` cycle that applies the clear
+     - Not counted. A counter at 0xFFFF is cleared to 0 like any other.
+   * - A read, events, then a clear
+     - The events between the read's copy and the clear are lost. Read-then-clear therefore counts each event at most once, and may drop the events that arrive in between.
+   * - A write during a core reset (``rst_core_n`` low)
+     - Acknowledged within 8 cycles of ``clk_csr`` like any access. The slice's registers read 0 from the acknowledge on. The clear is applied at the first capture after the reset ends, when the counters are 0 from the reset, so no event is lost, and the registers read counts again once a copy of a later capture has landed.
+   * - A write in the first ``clk_csr`` cycle after either reset ends
+     - Taken like any other write.
+   * - ``rst_csr_n`` alone
+     - Never clears a counter. A clear that ``clk_core`` has not yet applied is withdrawn, and one already applied stays. Every counter register reads 0 until the first refresh copy after the reset.
 
 Resets
 ------

@@ -1476,3 +1476,131 @@ The specification's limit is at most 35% SLVT cells at each level. Synthesis
 and repair use LVT first and SLVT only where timing needs it. The likely
 candidates are the syndrome matrix (about 9 XOR2 levels, about 400 ps at SS,
 planned), the ``kes`` iteration and the Forney division.
+
+Counter-clear ECO
+-----------------
+
+Release 1.4 adds COUNTER_CLEAR (interface specification, section "Counter
+clear") as a functional ECO on the routed top of release 1.3. The RTL, the
+flow, the constraints and the top's sign-off configuration of release 1.3
+stay as they are, so ``make`` still builds that top, and its final database
+is where the ECO starts. The change lives in ``eco/counter_clear``: a patch of
+the register block (``rtl/top/csr.sv``), a patch of the testbench, and the
+scripts that derive the gate-level patch and apply it to the layout. ``make``
+applies the patches to a copy of the sources in the build folder, and the
+ECO has its own sign-off configuration with the same limits.
+
+Logic
+~~~~~
+
+The register block gains 15 registers:
+
+.. list-table:: Registers of the counter clear
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Holds
+   * - ``wdata_in[3:2]``
+     - ``clk_csr``
+     - Write data bits 3:2, which no register read before, so synthesis had
+       dropped them
+   * - ``clear_next[3:0]``
+     - ``clk_csr``
+     - Clears written since the outstanding request was sent
+   * - ``clear_sent[3:0]``
+     - ``clk_csr``
+     - Clears riding the outstanding request, stable until its copy
+   * - ``clear_landing[3:0]``
+     - ``clk_csr``
+     - Clears applied, waiting for a copy of a later capture, because the
+       capture that applies a clear still holds the counts from before it
+   * - ``holding_ack``
+     - ``clk_core``
+     - The request that the last capture answered, so that a copy which a
+       core reset acknowledged without a capture is seen as stale
+
+A slice's counters clear on ``counter_clear[k]``, which is ``rst_core`` or a
+capture with ``clear_sent[k]`` set. The read data loads 0 on ``read_clear``,
+which is ``rst_csr`` or an access to a counter of a slice with any of the
+three masks set. A stale copy leaves ``clear_landing`` as it is and sends
+``clear_sent`` again. Both terms are kept nets of the patched RTL, so they
+keep their names through synthesis.
+
+Gate-level patch
+~~~~~~~~~~~~~~~~
+
+``eco/counter_clear/patch.py`` reads the synthesized netlists of the patched
+and the frozen RTL. It takes from the patched one the fan-in cones of the 15
+new registers and of the five kept nets, back to registers and ports: 85
+gates and 15 registers, 100 synthesized cells in all. The rest of the change
+is joined to the existing logic rather than copied:
+
+* In each counter's data cone, every pin that carries ``rst_core`` through
+  buffers and inverters moves to ``counter_clear[k]``, or to its complement
+  from one new inverter a slice. The counter logic is otherwise kept. The
+  script checks that the gates with such pins feed only the counters of that
+  slice.
+* The read data's reset term shares gates with ``csr_ack`` and ``req_in``, so
+  it can't be moved the same way. Bits 15:0 of the read data get an AND gate
+  at their data input with the complement of ``read_clear`` (16 gates and an
+  inverter). The register loads 0 whenever ``read_clear`` is set, which
+  equals the patched RTL because ``rst_csr`` already loads 0 and bits 31:16
+  of a counter read are 0.
+
+That gives 121 new cells before any repair: 100 from the cones, 4 inverters
+for the counters, 17 cells for the read data. No start cell is removed.
+The sign-off's equivalence check proves the ECO's netlist against the patched
+RTL's synthesis.
+
+Place, clock and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Each new cell starts at the mean place of the start cells it connects to and
+joins the register block's fence. Fill cells within 3 um of those places are
+removed, and only the new cells are legalised, with every start cell locked.
+Fill goes back into the empty sites once routing is done.
+
+Each new register's clock pin joins the leaf net of the nearest register of
+the block on the same clock. The register then joins that clock's chain after
+the nearest register whose scan output feeds exactly one scan input and
+which is not a synchroniser's first stage, so no chain mixes clocks and no
+chain ends on a first stage. The chain list is written again with the new
+lengths.
+
+Routing and timing
+~~~~~~~~~~~~~~~~~~
+
+Only the nets whose pins changed are routed. In a scratch session read from
+the patched DEF, every other net is held as special wiring, the changed nets
+are routed around it, and their routes are spliced into the patched DEF, so
+no other net and no clock trunk moves. The clock leaf nets that gain a
+register are among the routed nets, which changes the arrival at their other
+registers by a little. The whole top is then timed in every mode at SS and FF,
+and each miss is repaired with new buffers only, followed by another routing
+round of the same kind.
+
+The bound on rerouted nets is derived from the patch, before the first
+routing run:
+
+.. list-table:: Bound on rerouted nets
+   :header-rows: 1
+
+   * - Source
+     - Nets
+   * - Nets whose pins the patch changes: new nets, the reset nets that lose
+       pins, the scan nets, three clock leaves and two ports
+     - 181
+   * - Neighbours moved by the router, which holds every other net
+     - 0
+   * - Repair, at most 79 new buffers (200 added cells less 121) of two nets
+       each
+     - 158
+   * - Nets whose wiring is removed to clear a pin-access failure of the
+       router, a tenth of the patch's nets
+     - 18
+   * - Bound
+     - 357
+
+The ECO's own goals are no start cell moved, at most 200 cells added (twice
+the patch's 100 synthesized cells) and at most 357 nets rerouted.
