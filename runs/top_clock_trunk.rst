@@ -121,17 +121,17 @@ its passes).
   came 15 ps lower at FF, but the hold repair added 70% more buffers.
 * The class counts of ``top-48``, ``top-50`` and ``top-51`` show where:
 
-  ================================== ========== ========== ==========
-  Class                              ``top-48`` ``top-50`` ``top-51``
-  ================================== ========== ========== ==========
-  Logic                              1,414      1,844      2,344
-  Register data, ``u_request_dist``  436        956        760
-  Register data, ``u_response_merge`` 1,810     4,070      3,925
-  SRAM input                         1,457      1,787      1,693
-  Scan input                         248        413        434
-  Several: logic, scan input         52         49         52
-  Total                              5,417      9,119      9,208
-  ================================== ========== ========== ==========
+  =================================== ========== ========== ==========
+  Class                               ``top-48`` ``top-50`` ``top-51``
+  =================================== ========== ========== ==========
+  Logic                               1,414      1,844      2,344
+  Register data, ``u_request_dist``   436        956        760
+  Register data, ``u_response_merge`` 1,810      4,070      3,925
+  SRAM input                          1,457      1,787      1,693
+  Scan input                          248        413        434
+  Several: logic, scan input          52         49         52
+  Total                               5,417      9,119      9,208
+  =================================== ========== ========== ==========
 
   The paths from the slices into ``u_response_merge`` take most of the
   change. On ``top-48``'s routed layout the least hold slack of any slice
@@ -148,6 +148,125 @@ differ by 15 ps or less, so the hold repair's outcome, not the latency
 alone, sets it at this latency. ``top-48`` has the fewest and stays the
 layout of release 1.3; the target of at most 3,000 stands in
 ``signoff/pending`` as ``hold_buffers_top``.
+
+SRAM-input hold class
+---------------------
+
+Every one of the 1,457 buffers in the class "SRAM input" of ``top-48``
+stands on a write-data pin (``wd_in``). The 72 address pins and the 24 chip
+and write enables carry none, and 1,311 of the buffers pad the four
+``u_half0`` SRAMs, whose data come straight from the bank's ``gather``
+registers.
+
+The tree stage (``flow/cts.tcl``) hangs each SRAM as it did in release 1.2,
+on the net one buffer above the register leaf whose driver stands nearest the
+SRAM's clock pin (``sram_clock_level`` 1), and makes that net's driver a
+regular-threshold BUFx16f (``sram_leaf_buffer``). Below the band taps that
+net is the third level of the tap's tree, and a level there is a super-low
+threshold buffer of about 15 ps at FF (15.6 ps on the mean over the band's
+235 leaf buffers), so one level up gains little. The swapped driver takes 20
+to 28 ps, and the SRAM pin lies 7 to 17 ps of wire from it, because that net
+spans the whole cluster below it. The SRAMs are therefore clocked level with
+the band's registers, where one level of release 1.2's tree put them about
+24 ps ahead (354.0 against 378.0 ps at FF in the record "Clock tree and hold
+padding of release 1.2"). From ``clock_ff.rpt`` of ``top-48``::
+
+    group {north band registers} 5964 15-16 284.3 296.6 316.3 232.5 64.1
+    group {SRAM clock pins} 12 14-15 282.4 293.2 299.6 223.8 69.5
+
+The data registers also sit on other branches than their SRAM. The tree
+builder clusters the band's registers by place, and the ``gather`` registers
+stand farther from the SRAM's clock pin (37 um on the mean, against 26 um for
+``in_data``), so 928 of the 1,024 ``u_half0`` data pins are launched from
+leaves under another third-level net. Their clock paths part from the SRAM's
+one or two levels below the tap, with 28.3 to 31.4 ps of common-path
+credit, where the release 1.2 path below shared 14 levels. The spread is the
+capture clock (late) less the launch clock (early) less the credit, as in the
+record of release 1.2, so a pin's path from the launching clock edge needs 58
+ps plus the spread (50 ps of SRAM hold and 8 ps of uncertainty).
+
+============================== ====== ============ =========== ===========
+Launching register's leaf      Pins   Hold buffers Pins padded Spread (ps)
+============================== ====== ============ =========== ===========
+Below the SRAM's own net       813    46           40          -11.5
+Below another third-level net  1,347  1,411        860         +8.5
+============================== ====== ============ =========== ===========
+
+======== ========== ========= ============ ======================== ===========
+SRAM     Data       Data pins Hold buffers SRAM clock less its      Spread,
+         registers                         registers' mean, FF (ps) mean (ps)
+======== ========== ========= ============ ======================== ===========
+u_half0  gather     1,024     1,311        -8.7 to +7.0             +8.5
+u_half1  in_data    1,024     144          -13.9 to -7.4            -6.0
+u_meta   in_meta    112       2            -17.5 to -3.9            -4.0
+======== ========== ========= ============ ======================== ===========
+
+The path that the release 1.2 record gives for this class, ``gather[55]`` to
+bank 0's ``u_half0``, at FF:
+
+=============================== ======================= ================
+Figure (ps)                     Release 1.2, ``top-44`` ``top-48``
+=============================== ======================= ================
+Launch clock, early             351.0                   271.8
+Capture clock, late             376.2                   311.5
+Common-path credit              39.1                    28.9
+Spread                          -13.9                   +10.8
+Need                            44.0                    68.9
+Path with its hold buffers      78.9                    97.0
+Path without its hold buffers   55.0                    55.6
+=============================== ======================= ================
+
+The data path is within 1 ps of release 1.2's, and the need rose by about 25
+ps, which the pin's 55.6 ps no longer meets. Of the ``u_half0`` pins, 243
+carry no buffer, 312 carry one, 408 two and 61 three. Without its buffers a
+pin would miss by at most 17.4 ps on the sign-off's FF extraction, and 680 of
+the 1,024 would miss at all. The route stage repairs hold on the global routes
+with a margin of 10 ps (``cts_hold_margin``), and 881 of the 1,024 pins lie
+within that margin.
+
+With the nine regular-threshold drivers put back to super-low threshold,
+the SRAMs' late clocks come 5 to 8 ps earlier and the write-data pins short
+of hold without their buffers fall from 816 to 536, but those within the 10
+ps margin only from 1,090 to 1,047. The threshold swap is therefore the
+smaller share. Most of the class comes from the SRAM's place in the tap's
+tree, one short level above a leaf and on a branch that most of its data
+registers do not share.
+
+============================================ ============ ============
+Figure                                       Release 1.2  ``top-48``
+============================================ ============ ============
+Hold buffers, class "SRAM input"             548          1,457
+Of them on ``u_half0`` data pins             --           1,311
+SRAM clock pins, mean at FF (ps)             354.0        293.2
+North band registers, mean at FF (ps)        378.0        296.6
+============================================ ============ ============
+
+Release 1.2's figures are those of flow run ``top-44`` in the record "Clock
+tree and hold padding of release 1.2". For ``top-48`` the class count is
+``hold_classes.rpt`` and the group means are ``clock_ff.rpt`` (``make
+clock-reports``) of flow run ``top-48``. Every other figure in this
+subsection comes from a scratch measurement that is not committed. It read
+``6_final`` of ``top-48`` read-only with the FF libraries, the functional
+constraints and the sign-off's FF extraction, and timed the worst hold path
+to each of the 2,256 SRAM input pins. The hold buffers counted at a pin are
+those in the chain directly in front of it, as ``flow/hold_classes.tcl``
+counts them, and "without" takes the delay of the hold buffers on the path
+out of it. The nominal clock figures were read with the derates removed. The
+threshold trial swapped the nine drivers in that session's memory, on the
+same extraction, and nothing was written.
+
+Not established:
+
+* How release 1.2's 548 buffers were spread over the SRAMs and their pins.
+  No release 1.2 database was at hand, and its record gives group means and
+  one path.
+* The global routes on which the route stage placed the buffers were not
+  timed again, so why 469 ``u_half0`` pins took two or three buffers for a
+  shortfall of at most 17.4 ps plus the margin is not known.
+* Hold at SS was not looked at. No layout was made with the SRAMs hung
+  otherwise (one level higher, below their data registers' net, or behind a
+  super-low threshold driver), so the count that such a change would give is
+  not known.
 
 The grid before placement
 -------------------------
