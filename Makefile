@@ -244,9 +244,19 @@ $(ECO_BUILD)/1_patch.odb: $(BUILD)/mds_top/6_final.odb $(ECO_BUILD)/patch_cells.
 
 # Routing of the changed nets alone, every other net held, spliced into the patched DEF
 ECO_ENV = $(call level_env,mds_top) FAST_LIBS="$(LIBS_ff)" FAST_BLOCK_LIBS="$(FAST_BLOCK_LIBS_mds_top)"
-eco_route = DEF_IN=$(1) NETS_FILE=$(2) DEF_OUT=$(3).routed.def $(ECO_ENV) \
-    $(call ROUTE_SCRIPT,eco/route_changed.tcl,$(basename $(3)).log) && \
-    $(PYTHON) eco/splice_routes.py --patched $(1) --routed $(3).routed.def --nets $(2) -o $(3) && rm -f $(3).routed.def
+# Where an attempt stops on a pin that the held wiring shuts in, or leaves violations, the next one
+# releases the held nets there (eco/route_changed.tcl), up to six attempts
+eco_route = rm -f $(3).release && for attempt in 1 2 3 4 5 6; do \
+        if DEF_IN=$(1) NETS_FILE=$(2) RELEASE=$(3).release DEF_OUT=$(3).routed.def $(ECO_ENV) \
+            $(call ROUTE_SCRIPT,eco/route_changed.tcl,$(basename $(3))_$$attempt.log); then break; fi; \
+        [ $$attempt -lt 6 ] || exit 1; \
+        found=$$( { grep -o 'No access point for [^ ]*' $(basename $(3))_$$attempt.log | sed 's/^No access point for /pin /'; \
+            sed -n 's/^.*bbox = (\([-0-9.]*\), \([-0-9.]*\)) - (\([-0-9.]*\), \([-0-9.]*\)).*$$/box \1 \2 \3 \4/p' \
+                $(3).routed.drc.rpt 2>/dev/null; } ); \
+        [ -n "$$found" ] || exit 1; echo "$$found" >> $(3).release; \
+        echo "routing attempt $$attempt failed: $$(echo "$$found" | wc -l) places released for the next"; done && \
+    $(PYTHON) eco/splice_routes.py --patched $(1) --routed $(3).routed.def --nets $(3).routed.nets -o $(3) && \
+    rm -f $(3).routed.def
 ECO_SETTINGS = $(subst %,mds_top,$(SETTINGS_final)) eco/counter_clear/settings.tcl
 
 $(ECO_BUILD)/2_route.def: $(ECO_BUILD)/1_patch.odb eco/route_changed.tcl eco/splice_routes.py $(ECO_SETTINGS) FORCE

@@ -527,6 +527,7 @@ proc distance {a b} {
 # chain after the nearest register on that clock whose scan output goes to one other scan flop. A
 # synchroniser's first stage must feed only its second stage, so no new register follows one.
 set chain_insertions {}
+set clock_leaves {}
 foreach entry $new_registers {
     lassign $entry inst clock
     if {![dict exists $neighbours $clock]} {
@@ -537,8 +538,21 @@ foreach entry $new_registers {
         lappend by_distance [list [distance $inst $other] $other]
     }
     set by_distance [lsort -integer -index 0 $by_distance]
-    set leaf [[[lindex $by_distance 0 1] findITerm CLK] getNet]
+
+    # A new bit of an existing register takes the leaf of its nearest sibling, so that port
+    # registers of one bus keep one clock arrival
+    set base [regsub {\\\[\d+\\\].*$} [$inst getName] ""]
+    set leaf_register [lindex $by_distance 0 1]
+    foreach candidate $by_distance {
+        set other [lindex $candidate 1]
+        if {[string first "${base}\\\[" [$other getName]] == 0 && [lsearch -exact $new_insts $other] < 0} {
+            set leaf_register $other
+            break
+        }
+    }
+    set leaf [[$leaf_register findITerm CLK] getNet]
     connect_pin [$inst findITerm CLK] $leaf
+    dict set clock_leaves [$leaf getName] 1
     set previous ""
     foreach candidate $by_distance {
         set other [lindex $candidate 1]
@@ -624,8 +638,9 @@ dict for {name net} $changed_nets {
         odb::dbNet_destroy $net
         continue
     }
+    # A clock leaf only gains a register, so its wiring stays and the router extends it
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {$wire ne "NULL" && ![dict exists $clock_leaves $name]} {
         odb::dbWire_destroy $wire
     }
     puts $net_list [$net getName]

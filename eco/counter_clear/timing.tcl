@@ -29,9 +29,19 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
 set block [ord::get_db_block]
 
+# Build the timing graph first: its notes on the libraries and the slice models would otherwise
+# be read as warnings of the constraints
+sta::worst_slack_cmd max
+
 # Time the mode on the built tree and the extracted wires
+# Stop on any warning of the constraints but the note that the slice models' scan enable is held
+# by case analysis, which the flat timing of both netlists covers
 set ::clock_tree_built 1
-read_constraints constraints/mds_top_$mode.sdc
+tee -variable messages [list read_sdc constraints/mds_top_$mode.sdc]
+set warnings [lsearch -all -inline -not [regexp -all -inline -line -nocase {^.*warning.*$} $messages] {*STA-3793*}]
+if {[llength $warnings]} {
+    error "timing: [llength $warnings] warnings while reading the constraints: [lindex $warnings 0]"
+}
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [file rootname $report_file].spef
@@ -68,21 +78,50 @@ tee -quiet -append -file $report_file {report_checks -path_delay max -group_path
 tee -quiet -append -file $report_file {report_checks -path_delay min -group_path_count 5 -format end}
 tee -quiet -append -file $report_file {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
-# Repair where the mode fails, with new buffers only: every start cell is kept as it is
-if {$::env(REPAIR) && ([worst_slack max] < 0 || [worst_slack min] < $eco_hold_margin)} {
+# Repair where the mode fails, with new buffers only. The router's own timing repair also buffers
+# and resizes far beyond the failing paths (about 2,000 buffers for two endpoints), so hold is mended
+# by delay buffers at each failing endpoint, and a setup miss stops the stage.
+proc failing_endpoints {kind margin} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay $kind -slack_max $margin -group_path_count 1000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        dict set pins [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    return $pins
+}
+
+if {$::env(REPAIR) && [worst_slack max] < 0} {
+    error "timing: setup fails in mode $mode: [dict keys [failing_endpoints max 0]]"
+}
+if {$::env(REPAIR) && [worst_slack min] < 0} {
     set known {}
     foreach inst [$block getInsts] {
         dict set known $inst 1
     }
-    set_dont_touch [get_cells *]
-    set before [llength [$block getInsts]]
-    if {[worst_slack max] < 0} {
-        repair_timing -setup -skip_pin_swap -skip_gate_cloning
+    # Only the endpoints that fail on the extracted wires are mended, each up to the margin. Start
+    # paths that keep positive slack below the margin passed the sign-off of release 1.3 as they
+    # are. The new nets have no extracted wires, which counts their delay short, so the margin stays
+    # on the safe side.
+    set failing [failing_endpoints min 0]
+    set count 0
+    for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
+        set left {}
+        dict for {pin slack} [failing_endpoints min $eco_hold_margin] {
+            if {[dict exists $failing $pin]} {
+                dict set left $pin $slack
+            }
+        }
+        if {![dict size $left]} break
+        dict for {pin slack} $left {
+            puts "timing: round $round, hold [format %.1f $slack] ps at $pin, one delay buffer added"
+            insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_pins $pin] \
+                -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+            incr count
+        }
     }
-    if {[worst_slack min] < $eco_hold_margin} {
-        repair_timing -hold -hold_margin $eco_hold_margin
+    if {[dict size $left]} {
+        error "timing: hold still fails after $eco_hold_rounds rounds: [dict keys $left]"
     }
-    unset_dont_touch [get_cells *]
 
     # Legalise the new buffers with every other cell locked, after clearing fill around them
     set added {}
@@ -151,7 +190,6 @@ if {$::env(REPAIR) && ([worst_slack max] < 0 || [worst_slack min] < $eco_hold_ma
     set cell_file [open [file rootname $::env(NETS_OUT)].cells w]
     puts $cell_file [join [lmap inst $added {$inst getName}] "\n"]
     close $cell_file
-    estimate_parasitics -placement
     report_mode repaired
 } elseif {$::env(REPAIR)} {
     close [open $::env(NETS_OUT) w]
