@@ -1562,7 +1562,9 @@ removed, and only the new cells are legalised, with every start cell locked.
 Fill goes back into the empty sites once routing is done.
 
 Each new register's clock pin joins the leaf net of the nearest register of
-the block on the same clock. The register then joins that clock's chain after
+the block on the same clock. A new bit of an existing register
+(``wdata_in[3:2]``) takes the leaf of its nearest sibling instead, so that the
+port registers of one bus keep one clock arrival. The register then joins that clock's chain after
 the nearest register whose scan output feeds exactly one scan input and
 which is not a synchroniser's first stage, so no chain mixes clocks and no
 chain ends on a first stage. The chain list is written again with the new
@@ -1575,8 +1577,11 @@ Only the nets whose pins changed are routed. In a scratch session read from
 the patched DEF, every other net is held as special wiring, the changed nets
 are routed around it, and their routes are spliced into the patched DEF, so
 no other net and no clock trunk moves. The clock leaf nets that gain a
-register are among the routed nets, which changes the arrival at their other
-registers by a little. The whole top is then timed in every mode at SS and FF,
+register are among the routed nets and keep their wiring, which the router
+extends to the new clock pin. Where the held wiring shuts in a new pin or
+leaves the router with violations, the next attempt releases the held nets
+with wiring on M1 to M3 over that cell or within 1 um of the violation, and
+the router may move those. The whole top is then timed in every mode at SS and FF,
 and each miss is repaired with new buffers only, followed by another routing
 round of the same kind.
 
@@ -1603,4 +1608,8 @@ routing run:
      - 357
 
 The ECO's own goals are no start cell moved, at most 200 cells added (twice
-the patch's 100 synthesized cells) and at most 357 nets rerouted.
+the patch's 100 synthesized cells) and at most 357 nets rerouted. The bound
+was derived on the first version of the patch. Giving the new write data bits
+their siblings' clock leaf later added a fourth clock leaf, so the patch
+changes 182 nets. The run record "Counter-clear ECO" gives the measured
+figures against the bound.
