@@ -234,3 +234,141 @@ answer and for ``CHIEN_POSITIONS`` = 8 only. In the first runs of
 settings files that the design files still named after the settings had been
 split by stage. Once they named the new folders, lock, design and bench passed
 at both levels on the final bench.
+
+Survivors 8 and 13 after release 1.3
+------------------------------------
+
+The mutants check of the release 1.3 sources (``signoff run
+signoff/mds_top.toml --only mutants``) again caught 28 of 30 mutants over all
+modules and 20 of 20 in control logic, with survivors 8 and 13 as above. Both
+were looked at again in every mode that the interface specification allows:
+``test_mode`` and ``scan_en`` at 1, isolation, slice reset, a core reset
+alone, a register reset alone, and any reset length of 16 cycles or more.
+Neither changes a register, a handshake or a payload that is read in any of
+them, so no test was added and the bench is unchanged. Each argument is now backed by a proof, run with
+SymbiYosys on copies of the RTL outside the repository.
+
+The sign-off's own proof of a mutant runs on the whole flattened top and is
+stopped after 20 s of processor time. For both survivors it stopped without
+an answer (its logs are empty). It also cuts out cell instances, the clamp
+gates of ``iso_clamps`` among them, so it cannot see that the clamps hold the
+drain handshake low. Mutant 13 therefore stays a survivor of that proof.
+
+Survivor 8
+~~~~~~~~~~
+
+The mutant is the term for i = 8, so ``lambda_size`` is always 9 and
+``omega_size >= lambda_size`` is never true. The flag is read only by
+``chien_forney``, which loads it with a located line (``in_valid`` and
+``in_ready``). A copy of ``kes.sv`` computes the mutant's flag beside the real
+one. The solver is reset in the first cycle, and every input is free after it,
+the reset included, so that core and slice resets fall at any time. Test mode,
+isolation and the register reset act on the top's clamps, clock gates and
+control bits, and ECC off only keeps syndromes away from the solver, so none of
+them reaches a state that this model leaves out. The slice's scan chains are
+stitched in the layout, and its RTL ties ``scan_out`` to 0.
+
+===== ================================================ ============ ==========================
+Check Property of the solver                           Engine       Result
+===== ================================================ ============ ==========================
+1     With ``out_valid``, both flags agree             ABC PDR      proved, 20 s
+2     Check 1, with ``locator[0]`` and the divisor's   k-induction, proved, 50 s
+      lead nonzero and ``partner[0]`` zero while busy  Yices
+      or valid
+3     Both flags agree in every cycle, ``out_valid``   BMC, Yices   fails at step 1
+      or not
+4     Check 1 for a mutant that reads                  k-induction, induction fails, no proof
+      ``lambda_symbol[1] != 8'h00`` as 0               Yices
+===== ================================================ ============ ==========================
+
+Check 3 fails because ``locator`` has no reset, and it shows that the
+check is live. No counterexample trace of check 4's mutant was found
+in 20 minutes of PDR, so check 4 shows only that the proof does not pass
+a false claim.
+
+Survivor 13
+~~~~~~~~~~~
+
+The earlier argument has one edge wrong. The slice's own reset flops
+(``rst_read`` and its six neighbours in ``mds_slice``) copy ``slice_rst_n`` at
+the second edge of a core reset, and the drain register is cleared from the
+third. With ``test_mode`` at 1, the slice therefore sees the mutant's ready,
+computed from the state before the reset, at the second edge while its drain
+still works, and it can hand over one beat that the unmutated bank refuses.
+That beat is lost in both versions, because the bank is still in reset at the
+third edge. From then on the argument holds: the drain valid is low until the
+bank leaves reset, and with ``test_mode`` at 0 the clamps hold the slice's
+ready low throughout.
+
+A core reset that is seen at only two edges (a pulse on ``rst_core_n`` shorter
+than one ``clk_core`` period that spans no rising edge) does show the mutant.
+The bank leaves reset at the third edge, when the drain register of slice 2
+has not been cleared yet, and with ``test_mode`` at 1 the mutant's bank takes a
+waiting beat that the RTL never takes. The interface specification (section
+"Conventions") asks for at least 16 cycles of reset, so no test can hold the
+block to an outcome there.
+
+Three models cover the rest:
+
+* Bank side: ``slice_clock``, the clamps of slice 2 and bank 2 as RTL, with the
+  mutant's ready computed beside the real one. The slice's outputs are free,
+  except that its drain valid is low after an edge at which its reset flop is
+  set. The core reset is held for at least N edges once raised, and every other
+  input is free.
+* Slice reset: the whole ``mds_slice``.
+* Read queue: two copies of ``rq``, of which the second sees a free drain
+  ready at every edge at which the slice's reset input is low. They start from
+  zeros, and the SRAM models store one 4-bit lane of each word, which is read
+  back on every lane. Both copies get every write, so a difference can only
+  come from a read.
+
+=========== ==================================================== ============ ======================
+Model       Property                                             Engine       Result
+=========== ==================================================== ============ ======================
+Bank side   The bank takes the same beats with either ready. The ABC PDR      proved for N = 3 and
+            slice sees a different ready only at edges with                   16, fails at step 2
+            ``rst_n`` low, and never with ``test_mode`` at 0.                 for N = 2
+            After an edge at which it sees one outside its own
+            reset, neither bank takes a beat.
+Slice reset Drain valid is low after an edge at which            k-induction, proved
+            ``rst_read`` is set                                  Yices
+Slice reset The same one edge earlier (the earlier argument)     k-induction, fails at step 2
+                                                                 Yices
+Read queue  Outside the cycles in which ``rst_read`` is set,     BMC, Yices   none to step 10
+            every handshake and status output agrees, and every
+            payload agrees where it is read
+Read queue  The same with the ready free at every edge           BMC, Yices   fails at step 5
+=========== ==================================================== ============ ======================
+
+The read queue check stops at step 10 because step 11 did not finish in
+30 minutes. Within that bound it does reach the case that matters: an earlier
+form of it, which also compared the outputs in the reset flop's cycle, failed
+at step 5 on a beat that one copy handed over at the edge where the slice's
+reset input went low.
+
+Result
+~~~~~~
+
+================== =============== ===============
+Draw               Release 1.3     This check
+================== =============== ===============
+All modules        28 of 30        28 of 30
+Control logic      20 of 20        20 of 20
+================== =============== ===============
+
+The mutants check passed in 825 s on three cores. The bench check (``--only bench``) passed
+all nine runs, with 19.8 s of processor time in all (``rtl_simulation_s``)
+against the 40 s aim.
+
+Not checked
+~~~~~~~~~~~
+
+The read queue check is bounded, from a start of zeros, with SRAM words cut to
+one lane. In the one cycle in which the read queue's reset flop is set, the
+other slice modules were not modelled taking its outputs. Each has its own
+reset flop, set at the same edge, but that they drop what they take in that
+cycle rests on reading the RTL. The slice clock gate is open in the models,
+as it is while a core reset or a slice reset lasts. A bounded check of slice
+2 and the whole response buffer, original beside mutant, gave no answer past
+step 8 in 8 minutes and was stopped. The bench holds ``scan_en`` and
+``test_mode`` at 0, so nothing in test mode is simulated.
