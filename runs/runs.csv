@@ -102,3 +102,7 @@ slice-12,mds_slice,signoff,53.7,0.0,9.4,,0,,2026-12-22,release 1.3: make signoff
 top-48,mds_top,signoff,63.9,0.0,3.0,2086,0,,2026-12-22,release 1.3: make signoff on a clean checkout of 8dd458e beside the locked files (top_14): SIGNOFF PASS (30 passed; lock run); same layout as top-48; 317.2 mW; drop VDD 1.859% VSS 1.838% VDDS 1.843%; own checks all pass (flat timing +49.3 ps at SS and +3.3 ps hold at FF)
 top-48,mds_top,signoff,63.9,0.0,3.0,2086,0,,2026-12-22,release 1.3: signoff run --release on the build of 8dd458e: SIGNOFF PASS (31 passed)
 slice-12,mds_slice,signoff,53.7,0.0,9.4,,0,,2026-12-22,release 1.3: signoff run --release on the build of 8dd458e: SIGNOFF PASS (29 passed)
+eco-1,mds_top,eco_patch,,,,,,,2026-12-22,counter-clear patch on top-48's final database: 85 gates and 15 registers from the patched RTL's synthesis (100 cells) and 21 join cells; 121 cells placed in the register block's fence with every start cell locked; equivalence with the patched synthesis passes before routing
+eco-1,mds_top,eco_route,71.6,0.0,-18.5,,0,,2026-12-22,182 changed nets routed with every other net held; attempt 1 stopped on a shut-in pin (DRT-0073); attempt 2 left 55 violations on M2; attempt 3 released 208 held nets and routed clean; hold fails only at the new wdata_in[3:2]
+eco-1,mds_top,eco_repair,71.6,0.0,1.2,,0,,2026-12-22,two delay buffers on each of wdata_in[3:2] (router's timing; the worst hold is a start path); the router's own repair tried first inserted 1994 buffers and resized 194 cells for these two endpoints and was not kept
+eco-1,mds_top,signoff,63.9,0.0,2.9,,,6951.9,2026-12-22,sign-off run eco_1 without drc mutants coverage record: 28 passed; frozen passes; 125 cells added; 0 moved removed resized; 210 nets rerouted (bound 357); port skew 40.8 ps; 317.21 mW; drop as release 1.3; own checks on the ECO netlist pass
