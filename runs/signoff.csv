@@ -32,3 +32,20 @@ mds_top,setup_slack_ns,0.063941
 mds_top,synth_cells,30520
 mds_top,timed_endpoints,70980
 mds_top,wire_length_um,1.3146e+06
+mds_top_counter_clear,bench_cycles,7025
+mds_top_counter_clear,bench_peak_end_ns,2445
+mds_top_counter_clear,bench_peak_start_ns,445
+mds_top_counter_clear,bench_slice_gbps,32
+mds_top_counter_clear,cell_area_um2,6951.95
+mds_top_counter_clear,core_area_um2,205577
+mds_top_counter_clear,die_area_um2,207703
+mds_top_counter_clear,excepted_endpoints,2472
+mds_top_counter_clear,exceptions,30
+mds_top_counter_clear,hold_slack_ns,0.002922
+mds_top_counter_clear,max_delays_ns,1
+mds_top_counter_clear,period_ns,1
+mds_top_counter_clear,power_mw,317.207
+mds_top_counter_clear,setup_slack_ns,0.063929
+mds_top_counter_clear,synth_cells,30676
+mds_top_counter_clear,timed_endpoints,71070
+mds_top_counter_clear,wire_length_um,1.31558e+06
