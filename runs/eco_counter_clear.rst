@@ -140,4 +140,7 @@ Not checked
   period after the mask last changed.
 * The existing ``csr`` run writes 0xFFFFFFFF to 0x02, which now clears every
   counter. It passes because no counter check follows.
-* The mutants and coverage of the ECO's configuration did not run in ``eco_1``.
+* The mutants and coverage of the ECO's configuration did not run in
+  ``eco_1``. They ran in the release's sign-off run ``eco_2`` and passed (28 of
+  30 over all modules, 20 of 20 in control logic), with DRC and every other
+  check, on the same layout (run record "Release 1.4").

@@ -106,3 +106,6 @@ eco-1,mds_top,eco_patch,,,,,,,2026-12-22,counter-clear patch on top-48's final d
 eco-1,mds_top,eco_route,71.6,0.0,-18.5,,0,,2026-12-22,182 changed nets routed with every other net held; attempt 1 stopped on a shut-in pin (DRT-0073); attempt 2 left 55 violations on M2; attempt 3 released 208 held nets and routed clean; hold fails only at the new wdata_in[3:2]
 eco-1,mds_top,eco_repair,71.6,0.0,1.2,,0,,2026-12-22,two delay buffers on each of wdata_in[3:2] (router's timing; the worst hold is a start path); the router's own repair tried first inserted 1994 buffers and resized 194 cells for these two endpoints and was not kept
 eco-1,mds_top,signoff,63.9,0.0,2.9,,,6951.9,2026-12-22,sign-off run eco_1 without drc mutants coverage record: 28 passed; frozen passes; 125 cells added; 0 moved removed resized; 210 nets rerouted (bound 357); port skew 40.8 ps; 317.21 mW; drop as release 1.3; own checks on the ECO netlist pass
+slice-12,mds_slice,signoff,53.7,0.0,9.4,,0,,2026-12-23,release 1.4: make signoff on a clean checkout of 53cd4d4 beside the locked files (slice_12): SIGNOFF PASS (28 passed; lock run); same layout as slice-12
+top-48,mds_top,signoff,63.9,0.0,3.0,2086,0,,2026-12-23,release 1.4: release 1.3's top signed off again in the same make signoff (top_15): SIGNOFF PASS (30 passed); same layout as top-48
+eco-1,mds_top,signoff,63.9,0.0,2.9,,0,6951.9,2026-12-23,release 1.4: the counter-clear ECO's top in the same make signoff (eco_2): SIGNOFF PASS (31 passed; frozen and goals pass; mutants 28 of 30 and 20 of 20); same layout as eco-1; own checks on both tops pass
