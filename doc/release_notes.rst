@@ -1,6 +1,43 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is built from commit 53cd4d4 by ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` on a clean checkout beside the locked files,
+followed by ``signoff run --release`` on the ECO's configuration and the
+slice's (run record ``runs/release_1_4.rst``). It is release 1.3's top with
+the counter-clear ECO. The slice, the top's RTL, flow, constraints and
+configuration, the outlines and the limits are those of release 1.3.
+
+Changes from release 1.3:
+
+* The register COUNTER_CLEAR at 0x02 clears the three counters of each slice
+  whose bit is written, in mid-traffic (interface specification, section
+  "Counter clear"). The clear rides the counters' refresh handshake, and a
+  slice's counters read 0 from the write's acknowledge until a copy captured
+  after the clear has landed. The core-reset row of the ordering table is
+  amended to match.
+* The change is a patch of the register block applied to a copy of the RTL,
+  and a gate-level ECO on release 1.3's routed top (``eco/counter_clear``):
+  125 cells added, none of the start cells moved, removed or resized, 210
+  nets with new wiring, every other net held while the changed nets were
+  routed. Timing, port skew, power and drop are those of release 1.3 within
+  0.1 ps and 0.01 mW.
+* The ECO has its own sign-off configuration
+  (``signoff/mds_top_counter_clear.toml``) with release 1.3's limits, a
+  ``[frozen]`` table and the ECO's goals, and its own checks on the ECO's
+  netlist. The hand-off views of the top are the ECO's.
+* The testbench of the ECO's copy has a tenth run, ``clear``. The mutant
+  survivors of release 1.3 (``kes.sv:195``, ``response_bank.sv:79``) are
+  shown unobservable by proofs (bench record, section "Survivors 8 and 13
+  after release 1.3"), so the bench of ``tb/`` is unchanged.
+
+Not run or open: the saturation case of ``clear`` runs only by hand (626 s),
+and a design whose event beats the clear in the applying cycle passes the
+``clear`` run (run record "Counter-clear ECO", section "Not checked").
+
 Release 1.3
 -----------
 
