@@ -115,10 +115,29 @@ netlist (``gatesim``, 20 of 20). Four broken copies of the register block
 failed it (the clear on the wrong slice, the read mask removed, no wait for a
 later copy, a register reset that clears every slice). The saturation case
 runs as ``+test=clear +saturate``, outside the sign-off's list because it
-takes 626 s: 65,536 lines of slice 0, CORRECTED_0 read 0xFFFF, and a clear in
-a stream of its lines::
+takes 8 to 20 minutes: 65,536 lines of slice 0, CORRECTED_0 read 0xFFFF, and a
+clear in a stream of its lines. It runs by hand, on the simulation models that
+the sign-off builds: ``signoff run signoff/mds_top_counter_clear.toml --only
+bench`` and ``--only gatesim``, each with an ``--out`` of its own, then the
+command in the ``.cmd`` file of run ``test=clear`` with ``+saturate
++watchdog_ns=3000000`` added (the bench's watchdog stops a run at 60 us
+otherwise, as the first netlist attempt showed). All four passed on a build of
+commit adf57ff on 2026-12-23, whose patched sources, synthesis, final netlist
+and final DEF are byte for byte those of the release build:
+
+=================================== ================= ==========
+Model                               Start             Wall time
+=================================== ================= ==========
+Patched RTL                         bench's own       496 s
+ECO's synthesis (``files.synth``)   random, seed 1    1,081 s
+ECO's final netlist                 random, seed 1    1,165 s
+ECO's final netlist                 all ones          1,174 s
+=================================== ================= ==========
+
+Each ended with the same lines (final netlist, seed 1)::
 
     [tb] CORRECTED_0 saturated: counters settled (CORRECTED 65535 0 0 0, UNCORRECTABLE 0 0 0 0, TAG_MISMATCH 0 0 0 0)
+    [tb] clear at saturation: 6 counter reads within the lines counted since their clear
     [tb] clear at saturation: clear of slice 0 applied -4.6 to 3.2 register cycles after its acknowledge (1 lines lost, 19 kept)
     BENCH PASS
 
