@@ -7,7 +7,7 @@ Release 1.4
 Release 1.4 is built from commit 53cd4d4 by ``make signoff THREADS=8
 SIGNOFF_FLAGS=--record`` on a clean checkout beside the locked files,
 followed by ``signoff run --release`` on the ECO's configuration and the
-slice's (run record ``runs/release_1_4.rst``). It is release 1.3's top with
+slice's, which both pass (run record ``runs/release_1_4.rst``). It is release 1.3's top with
 the counter-clear ECO. The slice, the top's RTL, flow, constraints and
 configuration, the outlines and the limits are those of release 1.3.
 
@@ -34,9 +34,11 @@ Changes from release 1.3:
   shown unobservable by proofs (bench record, section "Survivors 8 and 13
   after release 1.3"), so the bench of ``tb/`` is unchanged.
 
-Not run or open: the saturation case of ``clear`` runs only by hand (626 s),
-and a design whose event beats the clear in the applying cycle passes the
-``clear`` run (run record "Counter-clear ECO", section "Not checked").
+Not run or open: the saturation case of ``clear`` is outside the sign-off's
+list and runs only by hand (8 to 20 minutes; it passed on the patched RTL, the
+ECO's synthesis and its final netlist, run record "Counter-clear ECO", section
+"Tests"), and a design whose event beats the clear in the applying cycle
+passes the ``clear`` run (same record, section "Not checked").
 
 Release 1.3
 -----------

@@ -83,9 +83,58 @@ Isolation                         pass      all four slices and slice 0 alone, b
 Power intent with the netlist     pass      both tops
 ================================= ========= ===========================================
 
-Release bars
-------------
+Second build and the release bars
+---------------------------------
 
-The release runs on the ECO's configuration and then the slice's started at
-02:26 on the release build, when ``make signoff`` had ended and the figures
-were recorded. Their verdicts are added here when they end.
+The release-bar runs started at 02:26 on that build did not end: the machine
+stopped, and the build folder was lost with it. On 2026-12-23 a new clean
+checkout of 53cd4d4 was built and signed off again with the same command,
+``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record``, from 02:42 to 03:56:
+layouts by 02:53, the slice's sign-off to 03:03, release 1.3's top to 03:28,
+the ECO's top to 03:55, then the own checks. It ended with ``make signoff:
+slice 0, top 0, counter-clear ECO 0, own checks 0``:
+
+========================= ============== ================================
+Configuration             Verdict        Checks
+========================= ============== ================================
+``mds_slice``             SIGNOFF PASS   28 passed (``slice_13``)
+``mds_top``               SIGNOFF PASS   30 passed (``top_16``)
+``mds_top_counter_clear`` SIGNOFF PASS   31 passed (``eco_3``)
+========================= ============== ================================
+
+Its recorded figures are the first build's (``runs/signoff.csv`` came out
+unchanged), and its final DEFs of the slice, release 1.3's top and the ECO's
+top, and the ECO's GDS, final netlist, SPEF and synthesis, are byte for byte
+those of the development build.
+
+The release runs then ran one after the other on this build::
+
+    signoff run --release signoff/mds_top_counter_clear.toml --out build/signoff_release/mds_top_counter_clear
+    signoff run --release signoff/mds_slice.toml --out build/signoff_release/mds_slice
+
+========================= ============== ============== ====================================
+Configuration             Time           Verdict        Checks
+========================= ============== ============== ====================================
+``mds_top_counter_clear`` 03:57 to 04:29 SIGNOFF PASS   32 passed; record 19 of 19, goals 5
+                                                        of 5, frozen 7 of 7, lock 1 of 1
+``mds_slice``             04:29 to 04:38 SIGNOFF PASS   29 passed; record 18 of 18, lock 2
+                                                        of 2
+========================= ============== ============== ====================================
+
+::
+
+    PASS  frozen       7 of 7 items passed, 252 s
+            note: clock_tree: frozen.except allows 15 changes
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mds_top_counter_clear: 32 passed; not applicable: antenna, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mds_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ECO's goals under ``--release``: cells_moved 0 (at most 0), cells_added
+125 (at most 200), nets_rerouted 210 (at most 357), with the locked limits'
+bench_slice_gbps 32 (at least 32) and die area 2.077e+05 um2 (at most
+2.087e+05). The ``[frozen]`` figures: 125 cells added, 0 removed, 0 resized,
+0 moved, 210 nets rerouted; ports, pins, pin order, outline and placement
+unchanged, and the clock tree changed only in the 15 new registers that
+``except`` names.

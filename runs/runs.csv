@@ -109,3 +109,8 @@ eco-1,mds_top,signoff,63.9,0.0,2.9,,,6951.9,2026-12-22,sign-off run eco_1 withou
 slice-12,mds_slice,signoff,53.7,0.0,9.4,,0,,2026-12-23,release 1.4: make signoff on a clean checkout of 53cd4d4 beside the locked files (slice_12): SIGNOFF PASS (28 passed; lock run); same layout as slice-12
 top-48,mds_top,signoff,63.9,0.0,3.0,2086,0,,2026-12-23,release 1.4: release 1.3's top signed off again in the same make signoff (top_15): SIGNOFF PASS (30 passed); same layout as top-48
 eco-1,mds_top,signoff,63.9,0.0,2.9,,0,6951.9,2026-12-23,release 1.4: the counter-clear ECO's top in the same make signoff (eco_2): SIGNOFF PASS (31 passed; frozen and goals pass; mutants 28 of 30 and 20 of 20); same layout as eco-1; own checks on both tops pass
+slice-12,mds_slice,signoff,53.7,0.0,9.4,,0,,2026-12-23,release 1.4 second build: make signoff on a new clean checkout of 53cd4d4 (slice_13): SIGNOFF PASS (28 passed); same final DEF as slice-12 and the same recorded figures
+top-48,mds_top,signoff,63.9,0.0,3.0,2086,0,,2026-12-23,release 1.4 second build: release 1.3's top in the same make signoff (top_16): SIGNOFF PASS (30 passed); same final DEF as top-48
+eco-1,mds_top,signoff,63.9,0.0,2.9,,0,6951.9,2026-12-23,release 1.4 second build: the ECO's top in the same make signoff (eco_3): SIGNOFF PASS (31 passed); same final DEF and GDS as eco-1; own checks on both tops pass
+eco-1,mds_top,signoff,63.9,0.0,2.9,,0,6951.9,2026-12-23,release 1.4: signoff run --release on the ECO's configuration of the second build: SIGNOFF PASS (32 passed; record 19 of 19; goals 5 of 5; frozen 7 of 7)
+slice-12,mds_slice,signoff,53.7,0.0,9.4,,0,,2026-12-23,release 1.4: signoff run --release on the slice's configuration of the second build: SIGNOFF PASS (29 passed; record 18 of 18)
