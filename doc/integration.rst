@@ -10,15 +10,20 @@ keep-out at its south-east corner. The ports, registers, resets and power
 sequence are specified in Ortolan-MDS interfaces, and the floorplan and clocking
 in the Ortolan-MDS design specification.
 
-This is release 1.2. Both levels are signed off, and the figures below are
-from its runs unless a run of an earlier release is named.
+This is release 1.4: the slice of release 1.3, and release 1.3's top with the
+counter-clear ECO, which adds the register COUNTER_CLEAR (Ortolan-MDS
+interfaces, section "Counter clear"). The hand-off views of ``mds_top`` are the
+ECO's. Every level is signed off, and the figures below are from the runs of
+the release build (sign-off runs ``slice_13`` and ``eco_3``, run record
+"Release 1.4") unless a run of an earlier release is named.
 
 Outline and pins
 ----------------
 
 The outline was frozen with the RTL. Figures are from the design
-specification's outlines, which the layouts of runs ``slice_9`` and ``top_12``
-keep.
+specification's outlines, which the layouts of runs ``slice_13`` and ``eco_3``
+keep; the ECO's sign-off checks that it kept release 1.3's ports, pins, pin
+order, outline and placement.
 
 ============= ====================== ==========================================
 Item          Value                  Note
@@ -72,8 +77,8 @@ Bumps are on a 50 um grid of 13 columns and 6 rows, centred on the die from
 only, VDD and VSS bumps over the north band and the east strip, and supply and
 ground alternate as on a chess board. VSS is the ground of both domains and is
 joined in metal. The map below gives the rail of each site, north at the top.
-Figures from the bump map of release 1.2, which is the map of releases 1.0 and 1.1
-(``signoff/mds_top.sources.toml``, written by ``make bumps``).
+Figures from the bump map of release 1.2, which is the map of every release
+since 1.0 (``signoff/mds_top.sources.toml``, written by ``make bumps``).
 
 ======== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
 y (um)   41   91   141  191  241  291  341  391  441  491  541  591  641
@@ -119,8 +124,8 @@ While a slice is isolated its outputs read 0 at the top and ``idle`` reads 1,
 and the top holds every valid and ready that it drives into the slice low, so
 no handshake completes on one side only. A four-state simulation of the final
 netlists, with every slice output unknown after isolation, shows no top output
-or always-on flop unknown (``make check-isolation`` on the layouts of runs
-``slice_9`` and ``top_12``, with all four slices and with slice 0 alone off).
+or always-on flop unknown (``make check-isolation-eco`` on the layouts of the
+release build, with all four slices and with slice 0 alone off).
 
 The rail must follow the register steps given in Ortolan-MDS interfaces,
 section Power-down and power-up:
@@ -148,7 +153,10 @@ layouts of release 1.3 (flow runs ``slice-12`` and ``top-48``), in ps from the
 clock port, without derates: insertion delays by ``make clock-reports`` on the
 sign-off's extraction of ``top_13`` and ``slice_10``, the slices' registers as
 their clock pin's arrival plus the slice's own tree, and the mean arrival and
-port skew from the sign-off ``top_13``.
+port skew from the sign-off ``top_13``. The counter-clear ECO hangs 15 new
+registers on existing leaves of the register block and changes no other
+sink; the ECO's sign-off ``eco_3`` gives the same mean arrival and port skew of
+``clk_core``, and the ``clk_csr`` figures below are its own.
 
 ============ ======= ========================================= ===============
 Clock        Corner  Insertion delay                           Mean arrival,
@@ -162,7 +170,7 @@ Clock        Corner  Insertion delay                           Mean arrival,
                      300 at the SRAMs, 156 to 171 at the slice
                      pins and 113 to 132 more inside a slice
                      (about 269 to 303)
-``clk_csr``  SS      not measured by sink                      95.0; 1.0
+``clk_csr``  SS      not measured by sink                      95.8; 1.2
 ============ ======= ========================================= ===============
 
 Clock your registers on each interface at the block's mean arrival, about
@@ -254,16 +262,18 @@ Scan
 ----
 
 The block has 41 chains. The placement stage writes each level's chain order
-to ``scan_chains.txt`` beside its database. Chain lengths are from the design
-specification, section Scan. The netlist scan shift checks on the layouts of
-runs ``slice_9`` and ``top_12`` shifted all 41 chains, 41,412 flops, in the
-order stitched.
+to ``scan_chains.txt`` beside its database, and the counter-clear ECO writes
+its own (``build/mds_top_counter_clear/scan_chains.txt``) after joining its
+15 registers to chains 0 and 8. Chain lengths are those of the ECO's top,
+release 1.3's plus one flop on chain 0 and 14 on chain 8. The netlist scan
+shift check on the ECO's layout in the release build (``make check-scan-eco``)
+shifted all 41 chains, 41,427 flops, in the order stitched.
 
 =================== ============= ========== ================================
 Ports               Clock         Chains     Flops a chain
 =================== ============= ========== ================================
 ``scan_in[0:7]``    ``clk_core``  8          988 to 993
-``scan_in[8]``      ``clk_csr``   1          267
+``scan_in[8]``      ``clk_csr``   1          281
 ``scan_in[9:40]``   ``clk_core``  32         1,038 or 1,039; chain i of slice
                                              k on port 9 + 8k + i
 =================== ============= ========== ================================
@@ -286,7 +296,7 @@ checkout takes both levels through layout, so it runs for hours.
 =============================== =============================================
 File                            Content
 =============================== =============================================
-``mds_top/mds_top.gds``         the top with the four slices and every cell
+``mds_top/mds_top.gds``         the ECO's top with the four slices and every cell
                                 merged; the SRAMs have no layout in the kit and
                                 stay empty
 ``mds_top/mds_top.v``           final netlist of the top, fill included
@@ -308,15 +318,19 @@ at every corner.
 Sign-off
 --------
 
-Both levels pass the sign-off in the runs ``slice_9`` and ``top_12`` of
-release 1.2, and under its release bars, with nothing in
-``signoff/pending``. Flat timing of the two layouts passes with +10.8 ps of
-setup at SS on the memory write-data outputs and +4.7 ps of hold at FF, so the
-output budgets need no margin beyond the specification's.
+Release 1.4 passes the sign-off at every level in one ``make signoff`` on a
+clean checkout (runs ``slice_13``, ``top_16`` for release 1.3's top and
+``eco_3`` for the ECO's top), and under the release bars on the slice and the
+ECO's top, with the two rows ``hold_buffers_top`` and ``clock_latency_top`` of
+``signoff/pending`` open as targets of release 1.3, not as sign-off limits.
+Flat timing of the ECO's top with the slice passes with +49.3 ps of setup at SS
+and +3.3 ps of hold at FF, so the output budgets need no margin beyond the
+specification's.
 
-The levels' drops add on VDDS and VSS. At peak the sum is 2.21% on VDDS
-(2.76% at 1.25 times peak) and 2.20% on VSS (2.75%), and VDD, which feeds the
-top alone, reads 1.85% (2.31%), all within the specification's 3%. The run
+The levels' drops add on VDDS and VSS. At peak the sum is 2.20% on VDDS
+(2.75% at 1.25 times peak) and 2.17% on VSS (2.71%), and VDD, which feeds the
+top alone, reads 1.86% (2.32%), all within the specification's 3% (``slice_13``
+and ``eco_3``; the ECO left release 1.3's drop unchanged). The run
 record "Static IR drop of both rails at both levels" gives each rail, and the
 drop maps.
 
