@@ -549,7 +549,8 @@ ci-summary:
 
 # Small pictures of the placed layouts for the records, one colour a unit
 .PHONY: pictures
-pictures: runs/mds_slice_place.png runs/mds_top_place.png runs/mds_slice_final.png runs/mds_top_final.png runs/mds_top_clock.png
+pictures: runs/mds_slice_place.png runs/mds_top_place.png runs/mds_slice_final.png runs/mds_top_final.png runs/mds_top_clock.png \
+          runs/mds_top_counter_clear_eco.png
 
 runs/mds_slice_place.png runs/mds_top_place.png: runs/%_place.png: $(BUILD)/%/3_place.odb flow/picture.py
 	$(call level_env,$*) $(PYTHON_EXE) flow/picture.py $(BUILD)/$*/3_place.def $@ --width $(if $(filter mds_top,$*),780,360)
@@ -560,6 +561,11 @@ runs/mds_slice_final.png runs/mds_top_final.png: runs/%_final.png: $(BUILD)/%/6_
 # The top's clock tree: trunk, taps, delay buffers, clock gates and the tree builder's buffers
 runs/mds_top_clock.png: $(BUILD)/mds_top/6_final.odb flow/clock_picture.py flow/picture.py
 	$(call level_env,mds_top) $(PYTHON_EXE) flow/clock_picture.py $(BUILD)/mds_top/6_final.def $@ --width 780
+
+# The counter-clear ECO's added cells in the register block's window of its final layout
+ECO_ADDED := $(ECO_BUILD)/cells_added.txt $(ECO_BUILD)/repair_nets.cells
+runs/mds_top_counter_clear_eco.png: $(ECO_BUILD)/6_final.def $(ECO_ADDED) flow/eco_picture.py flow/picture.py
+	$(call level_env,mds_top) $(PYTHON_EXE) flow/eco_picture.py $(ECO_BUILD)/6_final.def $@ $(ECO_ADDED) --width 640
 
 # Drop maps of each rail at each level, from the last sign-off run's drop analysis
 DROP_MAPS := runs/mds_slice_drop_VDDS.png runs/mds_slice_drop_VSS.png \

@@ -33,6 +33,16 @@ instead. The sign-off's equivalence check proved the unrouted patch against
 the patched RTL's synthesis before any routing (6 of 6 items), and again on
 the final layout.
 
+The picture (``runs/mds_top_counter_clear_eco.png``, ``make pictures``, drawn
+from the final DEF of the release build) shows the window of the added cells,
+the top's north-west corner from (0.0, 213.4) to (47.5, 269.3) um: the
+register block's start cells in brown, other start cells in grey, the outline
+of slice 0 at the bottom in white, the 15 added registers in yellow and the
+other 110 added cells, the four hold buffers among them, in cyan. The
+registers sit together near the block's south edge; the patch's gates and
+join cells stand in free sites within 2.07 um of their targets, next to the
+start cells that they join.
+
 Routing and repair
 ------------------
 
