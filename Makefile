@@ -202,98 +202,6 @@ $(BUILD)/mds_slice/mds_slice_%.lib: $(BUILD)/mds_slice/6_final.odb $(BUILD)/mds_
 	    $(call level_env,mds_slice) STAGE_IN=$< STAGE_OUT=$@ $(call ROUTE,timing_model,$(BUILD)/mds_slice/timing_model_$*.log))
 
 
-# Counter-clear ECO on the top of release 1.3. The patches of eco/counter_clear apply to a copy of
-# the RTL, the testbench and the design description under the build folder, which the ECO's
-# synthesis and sign-off read. The ECO script edits the top's final database and writes the ECO's
-# own beside it; the frozen RTL, flow and top stay as they are.
-ECO_NAME := counter_clear
-ECO_LEVEL := mds_top_$(ECO_NAME)
-ECO_SRC := $(BUILD)/eco/$(ECO_NAME)
-ECO_BUILD := $(BUILD)/$(ECO_LEVEL)
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
-ECO_RTL := $(TOP_RTL:%=$(ECO_SRC)/%)
-TB_FILES := $(sort $(wildcard tb/*))
-.PHONY: eco-source eco-synth eco
-
-eco-source: $(ECO_SRC)/design.json
-eco-synth: $(ECO_BUILD)/1_synth.v
-eco: $(ECO_BUILD)/6_final.gds
-
-$(ECO_SRC)/design.json: $(ECO_PATCHES) $(TOP_RTL) $(TB_FILES) design.json eco/design_copy.py FORCE
-	$(call when_changed,rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb design.json $(ECO_SRC)/ && \
-	    for patch in $(ECO_PATCHES); do echo "applying $$patch"; \
-	        patch --no-backup-if-mismatch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done && \
-	    $(PYTHON) eco/design_copy.py $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO_SRC)/design.tmp && \
-	    mv $(ECO_SRC)/design.tmp $@)
-
-$(ECO_BUILD)/1_synth.v: $(ECO_SRC)/design.json flow/settings/mds_top/synth.tcl constraints/mds_top_func.sdc tools/synth.tcl \
-                        $(BLOCK_LIBS_mds_top) FORCE
-	$(call when_changed,mkdir -p $(@D) && $(call level_env,mds_top) LEVEL_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" \
-	    $(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log && mv $(@D)/synth.v $@)
-
-# The patch: the new registers' cones and the joins to the old resets, from both netlists
-$(ECO_BUILD)/patch_cells.tcl: $(ECO_BUILD)/1_synth.v $(BUILD)/mds_top/1_synth.v eco/counter_clear/patch.py eco/netlist.py FORCE
-	$(call when_changed,$(PYTHON) eco/counter_clear/patch.py --new $< --old $(BUILD)/mds_top/1_synth.v -o $@ \
-	    | tee $(ECO_BUILD)/patch.log)
-
-# The patch applied to the final database of the frozen top, placed, clocked and stitched
-$(ECO_BUILD)/1_patch.odb: $(BUILD)/mds_top/6_final.odb $(ECO_BUILD)/patch_cells.tcl $(BUILD)/mds_top/scan_chains.txt \
-                          eco/counter_clear/apply.tcl $(subst %,mds_top,$(SETTINGS_final)) $(subst %,mds_top,$(STAGE_COMMON))
-	$(call when_changed,PATCH=$(ECO_BUILD)/patch_cells.tcl ECO_DIR=$(ECO_BUILD) START_CHAINS=$(BUILD)/mds_top/scan_chains.txt \
-	    $(call level_env,mds_top) STAGE_IN=$< STAGE_OUT=$@ $(call ROUTE_SCRIPT,eco/counter_clear/apply.tcl,$(ECO_BUILD)/apply.log))
-
-# Routing of the changed nets alone, every other net held, spliced into the patched DEF
-ECO_ENV = $(call level_env,mds_top) FAST_LIBS="$(LIBS_ff)" FAST_BLOCK_LIBS="$(FAST_BLOCK_LIBS_mds_top)"
-# Where an attempt stops on a pin that the held wiring shuts in, or leaves violations, the next one
-# releases the held nets there (eco/route_changed.tcl), up to six attempts
-eco_route = rm -f $(3).release && for attempt in 1 2 3 4 5 6; do \
-        if DEF_IN=$(1) NETS_FILE=$(2) RELEASE=$(3).release DEF_OUT=$(3).routed.def $(ECO_ENV) \
-            $(call ROUTE_SCRIPT,eco/route_changed.tcl,$(basename $(3))_$$attempt.log); then break; fi; \
-        [ $$attempt -lt 6 ] || exit 1; \
-        found=$$( { grep -o 'No access point for [^ ]*' $(basename $(3))_$$attempt.log | sed 's/^No access point for /pin /'; \
-            sed -n 's/^.*bbox = (\([-0-9.]*\), \([-0-9.]*\)) - (\([-0-9.]*\), \([-0-9.]*\)).*$$/box \1 \2 \3 \4/p' \
-                $(3).routed.drc.rpt 2>/dev/null; } ); \
-        [ -n "$$found" ] || exit 1; echo "$$found" >> $(3).release; \
-        echo "routing attempt $$attempt failed: $$(echo "$$found" | wc -l) places released for the next"; done && \
-    $(PYTHON) eco/splice_routes.py --patched $(1) --routed $(3).routed.def --nets $(3).routed.nets -o $(3) && \
-    rm -f $(3).routed.def
-ECO_SETTINGS = $(subst %,mds_top,$(SETTINGS_final)) eco/counter_clear/settings.tcl
-
-$(ECO_BUILD)/2_route.def: $(ECO_BUILD)/1_patch.odb eco/route_changed.tcl eco/splice_routes.py $(ECO_SETTINGS) FORCE
-	$(call when_changed,$(call eco_route,$(ECO_BUILD)/1_patch.def,$(ECO_BUILD)/changed_nets.txt,$@))
-
-# Timing of the whole top in the functional mode at both corners, and repair with new buffers
-$(ECO_BUILD)/3_repair.def: $(ECO_BUILD)/2_route.def eco/counter_clear/timing.tcl $(ECO_SETTINGS) \
-                           constraints/mds_top_func.sdc $(FAST_BLOCK_LIBS_mds_top) FORCE
-	$(call when_changed,MODE=func REPAIR=1 DEF_IN=$< DEF_OUT=$@ NETS_OUT=$(ECO_BUILD)/repair_nets.txt \
-	    REPORT=$(ECO_BUILD)/3_repair.rpt $(ECO_ENV) $(call ROUTE_SCRIPT,eco/counter_clear/timing.tcl,$(ECO_BUILD)/3_repair.log))
-
-# Routing of the repair's nets, where it added any
-$(ECO_BUILD)/4_route.def: $(ECO_BUILD)/3_repair.def eco/route_changed.tcl eco/splice_routes.py $(ECO_SETTINGS) FORCE
-	$(call when_changed,if [ -s $(ECO_BUILD)/repair_nets.txt ]; then \
-	    $(call eco_route,$<,$(ECO_BUILD)/repair_nets.txt,$@); else cp $< $@; fi)
-
-# Fill and the final views
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/4_route.def eco/counter_clear/final.tcl $(ECO_SETTINGS) FORCE
-	$(call when_changed,DEF_IN=$< STAGE_OUT=$@ $(ECO_ENV) \
-	    $(call ROUTE_SCRIPT,eco/counter_clear/final.tcl,$(ECO_BUILD)/final.log))
-
-$(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef: $(ECO_BUILD)/6_final.odb ;
-
-$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/gds.py $(BLOCK_GDS_mds_top) FORCE
-	$(call when_changed,$(PYTHON_EXE) flow/gds.py $(ECO_BUILD)/6_final.def $@ --top mds_top --tech $(KLAYOUT_TECH) \
-	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_mds_top) --gds $(CELL_GDS) $(BLOCK_GDS_mds_top) \
-	    --allow-empty 'fakeram7_*' 2>&1 | tee $(ECO_BUILD)/gds.log)
-
-# The ECO's timing in every mode at both corners, for its record
-ECO_MODES := func iso shift
-.PHONY: eco-timing
-eco-timing: $(ECO_MODES:%=$(ECO_BUILD)/timing_%.rpt)
-
-$(ECO_BUILD)/timing_%.rpt: $(ECO_BUILD)/6_final.odb eco/counter_clear/timing.tcl $(ECO_SETTINGS) constraints/mds_top_%.sdc
-	MODE=$* REPAIR=0 DEF_IN=$(ECO_BUILD)/6_final.def REPORT=$@ $(ECO_ENV) \
-	    $(call ROUTE_SCRIPT,eco/counter_clear/timing.tcl,$(ECO_BUILD)/timing_$*.log)
-
 # Bump map: the supply feed points that the sign-off's drop analysis takes, committed as
 # signoff/mds_top.sources.toml and compared with this build by the sign-off
 .PHONY: bumps
@@ -367,34 +275,6 @@ check-reset: $(BUILD)/mds_top/6_final.odb $(BUILD)/mds_slice/6_final.odb
 	$(NETLIST_CHECK) reset --level mds_slice --netlist $(SLICE_FINAL)
 	$(NETLIST_CHECK) reset --level mds_top --netlist $(TOP_FINAL) --slice-netlist $(SLICE_FINAL)
 
-# The same checks on the ECO's netlist: flat timing, scan shift through every chain with the new
-# lengths, isolation and reset in four states, and the power intent
-ECO_FINAL = $(ECO_BUILD)/6_final.v
-.PHONY: checks-eco check-scan-eco check-isolation-eco check-reset-eco check-upf-eco
-checks-eco: $(BUILD)/flat_eco/ss.pass $(BUILD)/flat_eco/ff.pass check-scan-eco check-isolation-eco check-reset-eco check-upf-eco
-
-$(BUILD)/flat_eco/%.pass: $(ECO_BUILD)/6_final.odb $(BUILD)/mds_slice/6_final.odb flow/flat_timing.tcl constraints/mds_top_func.sdc
-	@mkdir -p $(@D) && rm -f $@
-	CORNER=$* CORNER_LIBS="$(LIBS_$*)" TOP_NETLIST=$(ECO_FINAL) SLICE_NETLIST=$(SLICE_FINAL) \
-	    TOP_SPEF=$(BUILD)/signoff/$(ECO_LEVEL)/parasitics/$(SIGNOFF_CORNER_$*).spef \
-	    SLICE_SPEF=$(BUILD)/signoff/mds_slice/parasitics/$(SIGNOFF_CORNER_$*).spef \
-	    SDC_FILE=constraints/mds_top_func.sdc REPORT=$(BUILD)/flat_eco/$*.rpt $(call ROUTE,flat_timing,$(BUILD)/flat_eco/$*.log)
-	touch $@
-
-check-scan-eco: $(ECO_BUILD)/6_final.odb $(BUILD)/mds_slice/6_final.odb
-	$(NETLIST_CHECK) scan --level mds_top --netlist $(ECO_FINAL) --slice-netlist $(SLICE_FINAL) \
-	    --chains $(ECO_BUILD)/scan_chains.txt
-
-check-isolation-eco: $(ECO_BUILD)/6_final.odb $(BUILD)/mds_slice/6_final.odb
-	$(NETLIST_CHECK) isolation --case both --netlist $(ECO_FINAL) --slice-netlist $(SLICE_FINAL)
-
-check-reset-eco: $(ECO_BUILD)/6_final.odb $(BUILD)/mds_slice/6_final.odb
-	$(NETLIST_CHECK) reset --level mds_top --netlist $(ECO_FINAL) --slice-netlist $(SLICE_FINAL)
-
-check-upf-eco: $(ECO_BUILD)/6_final.odb
-	NETLIST=$(ECO_FINAL) UPF_FILE=$(UPF) $(call level_env,mds_top) \
-	    $(call ROUTE,upf_check,$(ECO_BUILD)/upf_check.log)
-
 # Slice timing model against the routed slice, one corner a session. The paths default to the
 # build and can name a frozen copy of the views.
 MODEL_DB ?= $(BUILD)/mds_slice/6_final.odb
@@ -434,49 +314,45 @@ $(BUILD)/mds_slice/clock_%.rpt: $(BUILD)/mds_slice/6_final.odb flow/clock_report
 $(BUILD)/%/hold_classes.rpt: $(BUILD)/%/6_final.odb flow/hold_classes.tcl
 	LEVEL=$* STAGE_IN=$< REPORT=$@ $(call ROUTE,hold_classes,$(BUILD)/$*/hold_classes.log)
 
-# Hand-off views: the top's GDS with its slices after the counter-clear ECO, the UPF, the slice's GDS, abstract and timing
-# models, and each level's netlist, parasitics and constraints, with a manifest of their sums. The
-# kit's extraction has one model, so one SPEF a level serves every corner.
+# Hand-off views: the top's GDS with its slices, the UPF, the slice's GDS, abstract and timing models,
+# and each level's netlist, parasitics and constraints, with a manifest of their sums. The kit's
+# extraction has one model, so one SPEF a level serves every corner.
 HANDOFF := $(BUILD)/handoff
 RUN ?= $(shell git rev-parse --short HEAD)
 SLICE_MODELS := $(foreach corner,ss tt ff,$(BUILD)/mds_slice/mds_slice_$(corner).lib)
 .PHONY: handoff
-handoff: $(ECO_BUILD)/6_final.gds $(BUILD)/mds_slice/6_final.gds $(ECO_BUILD)/6_final.spef \
-         $(BUILD)/mds_slice/5_2_eco.spef $(BUILD)/mds_slice/mds_slice.lef $(SLICE_MODELS) flow/manifest.py eco/manifest.py
+handoff: $(BUILD)/mds_top/6_final.gds $(BUILD)/mds_slice/6_final.gds $(BUILD)/mds_top/5_2_eco.spef \
+         $(BUILD)/mds_slice/5_2_eco.spef $(BUILD)/mds_slice/mds_slice.lef $(SLICE_MODELS) flow/manifest.py
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/mds_top $(HANDOFF)/mds_slice
-	cp $(ECO_BUILD)/6_final.gds $(HANDOFF)/mds_top/mds_top.gds
-	cp $(ECO_BUILD)/6_final.v $(HANDOFF)/mds_top/mds_top.v
-	cp $(ECO_BUILD)/6_final.spef $(HANDOFF)/mds_top/mds_top.spef
+	cp $(BUILD)/mds_top/6_final.gds $(HANDOFF)/mds_top/mds_top.gds
+	cp $(BUILD)/mds_top/6_final.v $(HANDOFF)/mds_top/mds_top.v
+	cp $(BUILD)/mds_top/5_2_eco.spef $(HANDOFF)/mds_top/mds_top.spef
 	cp upf/mds_top.upf constraints/mds_top_*.sdc $(HANDOFF)/mds_top/
 	cp $(BUILD)/mds_slice/6_final.gds $(HANDOFF)/mds_slice/mds_slice.gds
 	cp $(BUILD)/mds_slice/6_final.v $(HANDOFF)/mds_slice/mds_slice.v
 	cp $(BUILD)/mds_slice/5_2_eco.spef $(HANDOFF)/mds_slice/mds_slice.spef
 	cp $(BUILD)/mds_slice/mds_slice.lef $(SLICE_MODELS) constraints/mds_slice_*.sdc $(HANDOFF)/mds_slice/
-	$(PYTHON) eco/manifest.py $(HANDOFF) --run $(RUN)
+	$(PYTHON) flow/manifest.py $(HANDOFF) --run $(RUN)
 	@echo "hand-off views in $(HANDOFF)"
 
-# Sign-off: every level from this checkout to GDS, the counter-clear ECO on the top included, the
-# sign-off command on the slice, the top of release 1.3 and the ECO's top, then the own checks on
-# both tops.
+# Sign-off: every level from this checkout to GDS, the sign-off command on each, then the own checks.
 # Each step runs whatever the one before gave, and the target fails if any of them failed.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: handoff bumps $(BUILD)/mds_top/6_final.gds eco-source
+signoff: handoff bumps
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/mds_slice.toml; slice=$$?; \
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/mds_top.toml; top=$$?; \
-	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/mds_top_counter_clear.toml; eco=$$?; \
-	$(MAKE) -k --no-print-directory checks checks-eco eco-timing; checks=$$?; \
-	echo "make signoff: slice $$slice, top $$top, counter-clear ECO $$eco, own checks $$checks"; \
-	test $$slice -eq 0 && test $$top -eq 0 && test $$eco -eq 0 && test $$checks -eq 0
+	$(MAKE) -k --no-print-directory checks; checks=$$?; \
+	echo "make signoff: slice $$slice, top $$top, own checks $$checks"; \
+	test $$slice -eq 0 && test $$top -eq 0 && test $$checks -eq 0
 
 # Continuous integration: make -k -j ci, then make ci-summary.
 # Each step logs to build/ci/STEP.log, prints its progress lines and keeps its verdict for the summary.
 CI := $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
-CI_STEPS := model units slice_smoke top_smoke top_function slice_function eco_function slice_flow slice_equiv slice_early top_early \
+CI_STEPS := model units slice_smoke top_smoke top_function slice_function slice_flow slice_equiv slice_early top_early \
             slice_floorplan
-CI_ECO_CHECKS ?= lock,design,bench,mutants
 CI_ALLOW_NA ?=
 CI_PROGRESS := : building$$|^(gate |equiv: |PASS|FAIL|ERROR|N/A|SIGNOFF|not passed|every check)|[0-9]+ (passed|failed)
 SIGNOFF ?= signoff
@@ -518,11 +394,6 @@ ci-top_function:
 ci-slice_function:
 	$(call ci_step,slice_function,$(call signoff_run,signoff/mds_slice.toml --only $(CI_FUNCTION_CHECKS),$(CI)/slice_function))
 
-# The counter-clear ECO's RTL and testbench, patched into a copy
-ci-eco_function:
-	$(call ci_step,eco_function,$(MAKE) --no-print-directory eco-source && \
-	    $(call signoff_run,signoff/mds_top_counter_clear.toml --only $(CI_ECO_CHECKS),$(CI)/eco_function))
-
 ci-slice_flow:
 	$(call ci_step,slice_flow,$(MAKE) --no-print-directory place-mds_slice)
 
@@ -549,8 +420,7 @@ ci-summary:
 
 # Small pictures of the placed layouts for the records, one colour a unit
 .PHONY: pictures
-pictures: runs/mds_slice_place.png runs/mds_top_place.png runs/mds_slice_final.png runs/mds_top_final.png runs/mds_top_clock.png \
-          runs/mds_top_counter_clear_eco.png
+pictures: runs/mds_slice_place.png runs/mds_top_place.png runs/mds_slice_final.png runs/mds_top_final.png runs/mds_top_clock.png
 
 runs/mds_slice_place.png runs/mds_top_place.png: runs/%_place.png: $(BUILD)/%/3_place.odb flow/picture.py
 	$(call level_env,$*) $(PYTHON_EXE) flow/picture.py $(BUILD)/$*/3_place.def $@ --width $(if $(filter mds_top,$*),780,360)
@@ -562,10 +432,6 @@ runs/mds_slice_final.png runs/mds_top_final.png: runs/%_final.png: $(BUILD)/%/6_
 runs/mds_top_clock.png: $(BUILD)/mds_top/6_final.odb flow/clock_picture.py flow/picture.py
 	$(call level_env,mds_top) $(PYTHON_EXE) flow/clock_picture.py $(BUILD)/mds_top/6_final.def $@ --width 780
 
-# The counter-clear ECO's added cells in the register block's window of its final layout
-ECO_ADDED := $(ECO_BUILD)/cells_added.txt $(ECO_BUILD)/repair_nets.cells
-runs/mds_top_counter_clear_eco.png: $(ECO_BUILD)/6_final.def $(ECO_ADDED) flow/eco_picture.py flow/picture.py
-	$(call level_env,mds_top) $(PYTHON_EXE) flow/eco_picture.py $(ECO_BUILD)/6_final.def $@ $(ECO_ADDED) --width 640
 
 # Drop maps of each rail at each level, from the last sign-off run's drop analysis
 DROP_MAPS := runs/mds_slice_drop_VDDS.png runs/mds_slice_drop_VSS.png \

@@ -61,6 +61,7 @@
       "tb/tb_memory.sv",
       "tb/tb_host.sv",
       "tb/tb_csr.sv",
+      "tb/tb_clear.sv",
       "tb/tb.sv"
     ],
     "inc": [],
@@ -78,7 +79,8 @@
       "+test=csr",
       "+test=vectors",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=clear"
     ]
   },
   "spec": "doc/plan.rst",
