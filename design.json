@@ -62,6 +62,7 @@
       "tb/tb_host.sv",
       "tb/tb_csr.sv",
       "tb/tb_clear.sv",
+      "tb/tb_isolate.sv",
       "tb/tb.sv"
     ],
     "inc": [],
@@ -80,7 +81,8 @@
       "+test=vectors",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=clear"
+      "+test=clear",
+      "+test=isolate_hold"
     ]
   },
   "spec": "doc/plan.rst",

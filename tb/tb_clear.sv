@@ -467,7 +467,6 @@ module tb_clear;
 
       saved_from = clear_from[slice];
       saved_until = clear_until[slice];
-      isolation_allowed = 1'b1;
       fork
         clear(4'(1 << slice));
         begin
@@ -512,7 +511,6 @@ module tb_clear;
         clear_from[slice] = saved_from;
         clear_until[slice] = saved_until;
       end
-      isolation_allowed = 1'b0;
     end
     expect_settled("after the register resets");
     check_reads("register resets");
