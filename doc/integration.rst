@@ -132,8 +132,9 @@ section Power-down and power-up:
 
 1. Let VDDS drop only after software has set QUIESCE, seen STATUS.IDLE read
    1111 and set ISOLATE and SLICE_RESET for every slice.
-2. Bring VDDS back to its full level with ISOLATE and SLICE_RESET still set.
-   The slice clocks run while the slices are held in reset.
+2. Bring VDDS back to its full level only after software has set ISOLATE and
+   SLICE_RESET for every slice again. The slice clocks run while the slices
+   are held in reset.
 3. Software then waits at least 16 cycles of ``clk_core`` and clears
    SLICE_RESET, ISOLATE and QUIESCE in that order.
 

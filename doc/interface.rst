@@ -191,7 +191,7 @@ not, and the requested tag for an uncorrectable or unchecked line.
 UNCORRECTABLE is never combined with another bit, and neither is UNCHECKED.
 A tag mismatch together with data errors gives 0101 while the total stays
 within eight symbols. A failed device (eight symbols) together with a tag
-mismatch is ten errors and reports UNCORRECTABLE.
+mismatch is nine or ten errors and reports UNCORRECTABLE.
 
 Latency
 -------
@@ -237,6 +237,8 @@ Requests that meet
      - Order is free: the read returns the old or the new line, never a mix.
    * - A write and a read taken by one slice in the same cycle
      - The write's command goes first, so the read returns the new line.
+   * - Two writes to one line
+     - The one accepted later at the host port is stored last. Each host channel hands its requests to a slice in the order in which it accepted them.
    * - Two reads with one id
      - Both are returned, in either order. Ids are carried, not checked.
    * - Responses of different reads
@@ -254,7 +256,7 @@ Response order has one bound. A slice drains its ready lines in round-robin
 order of their read-queue slots, each bank of the response buffer returns its
 lines in order, and the host port takes the banks that hold lines in turn. A
 response therefore never waits behind more than 256 later responses of its own
-slice.
+slice, counted from the transfer of its line's last beat.
 
 Registers
 ---------
@@ -264,8 +266,9 @@ The register port uses a four-phase handshake on ``clk_csr``. You raise
 block raises ``csr_ack`` when the access is done, with ``csr_rdata`` valid for
 a read. You then lower ``csr_req``, and the block lowers ``csr_ack``. Raise
 the next request only after ``csr_ack`` is low. Every access completes within
-8 cycles of ``clk_csr``, also during a core reset. An unmapped address reads 0
-and ignores writes, and bits that the table does not name read 0.
+8 cycles of ``clk_csr``, also during a core reset. An unmapped address reads 0,
+a write to it or to a read-only register is ignored, and bits that the table
+does not name read 0.
 
 ======= =================== ==== ======================================= =====
 Address Name                Bits Description                             Reset
@@ -278,34 +281,41 @@ Address Name                Bits Description                             Reset
                                  clock running
 0x01    STATUS.IDLE         3:0  Bit k: slice k is idle (read only)      1111
 0x02    COUNTER_CLEAR       3:0  Write 1 to bit k to clear slice k's     0
-                                 three counters; reads 0 (added in
-                                 release 1.4)
+                                 three counters; reads 0
 0x10+4k CORRECTED_k         15:0 Lines of slice k with CORRECTED         0
+                                 (read only)
 0x11+4k UNCORRECTABLE_k     15:0 Lines of slice k with UNCORRECTABLE     0
+                                 (read only)
 0x12+4k TAG_MISMATCH_k      15:0 Lines of slice k with TAG_MISMATCH      0
+                                 (read only)
 ======= =================== ==== ======================================= =====
 
 Only the ``clk_core`` copies of the control bits act. Each bit is
 synchronised into ``clk_core`` and takes effect there within four cycles of
 ``clk_core`` after the write is acknowledged.
 
+A line is checked or unchecked as a whole, by the value of ECC_ENABLE in
+effect when its syndrome is tested.
+
 A slice is reported idle when quiesce has taken effect in ``clk_core``, the
 request registers hold no accepted request for that slice, and the slice
 itself holds nothing: its write queue is empty, no read slot is in use, no
 output register is full and nothing is owed to the memory side. For an
 isolated slice the clamp gives idle in place of the slice's own condition, and
-the other two conditions still apply. IDLE therefore reads 1111 a few cycles
-after either reset, while every slice is isolated and QUIESCE is set, and it
-reads 0 for an isolated slice while a request for it waits in the request
-registers. The slice's own idle output falls no later than the cycle
-after it takes a request, and the top counts a request as held for three
-cycles after it hands it over, so that IDLE never shows a gap between the
-two.
+the other two conditions still apply. IDLE therefore reads 1111 for a read
+raised three or more cycles of ``clk_csr`` after either reset ends, while every
+slice is isolated and QUIESCE is set, and it reads 0 for an isolated slice
+while a request for it waits in the request registers. The slice's own idle
+output falls no later than the cycle after it takes a request. It rises in the
+second cycle after the transfer that leaves the slice holding nothing. The top
+counts a request as held for three cycles after it hands it over, so that IDLE
+never shows a gap between the two.
 
 The counters are kept in ``clk_core``, count up to 0xFFFF and stay there, and
 are cleared by ``rst_core_n`` and by COUNTER_CLEAR. The register block holds a
 copy of them that it refreshes continuously through a handshake, and a read
-returns that copy, which is at most about 30 cycles of ``clk_csr`` old.
+returns that copy, which is at most 30 cycles of ``clk_csr`` old while
+``rst_core_n`` is high.
 
 Counter clear
 ~~~~~~~~~~~~~
@@ -352,15 +362,17 @@ domain, including the slices, and drops the requests in flight: they get no
 completion and no response. Writes that were already completed to the host
 but not yet pulled by the memory side are lost too, so a core reset in
 mid-traffic is a hard reset. Use the power-down sequence first where the
-contents of memory must survive. The registers keep their values; the core-domain
-copies of the control bits take their reset values during the reset and the
-register values within four cycles after it. The memory side must be reset by
-the same signal.
+contents of memory must survive. The registers keep their values. The
+core-domain copies of the control bits take their reset values during the
+reset. They act with the register values at the fifth rising edge of
+``clk_core`` after the pin rises, and slice reset reaches the slice's
+``rst_n`` at the sixth. The memory side must be reset by the same signal.
 
 ``rst_csr_n`` alone returns the registers to their reset values: quiesce set,
-every slice isolated, no slice reset, ECC enabled. The core domain and the
-slices keep their state, so traffic pauses without loss. To resume, clear
-ISOLATE and then QUIESCE. The counter copies read 0 until the next refresh.
+every slice isolated, no slice reset, ECC enabled. The core domain keeps its
+state, and so do the slices while their rail is up. Traffic pauses without
+loss, and to resume it you clear ISOLATE and then QUIESCE. The counter copies
+read 0 until the next refresh.
 
 Power-down and power-up
 -----------------------
@@ -374,15 +386,17 @@ To switch the slices' rail off:
 
 To bring it back:
 
-1. Let the rail come up, with ISOLATE and SLICE_RESET still set, so that the
-   slice clocks run while the slices are held in reset.
-2. Wait at least 16 cycles of ``clk_core``.
-3. Clear SLICE_RESET.
-4. Clear ISOLATE.
-5. Clear QUIESCE.
+1. Set ISOLATE and SLICE_RESET for every slice.
+2. Let the rail come up. The slice clocks run while the slices are held in
+   reset.
+3. Wait at least 16 cycles of ``clk_core``.
+4. Clear SLICE_RESET.
+5. Clear ISOLATE.
+6. Clear QUIESCE.
 
 Every write completed before step 1 of the power-down is in memory, and every
-read accepted before it has been returned.
+read accepted before it has left the slices. Responses that the host has not
+taken wait in the response buffer, which stays on.
 
 Slice ports
 -----------
@@ -397,7 +411,11 @@ channel's output register directly.
 Port             Dir   Width Description
 ================ ===== ===== ==================================================
 clk_core         in    1     Gated slice clock
-rst_n            in    1     Synchronous reset, active low, from a top flop
+rst_n            in    1     Synchronous reset, active low, from a top
+                             flop. Hold low for at least 16 cycles.
+                             Readies and valids are low from the second
+                             rising edge that samples ``rst_n`` low until
+                             the second edge that samples it high.
 ecc_enable       in    1     ECC enable, quasi-static
 wr_*             in    --    valid, id 8, addr 30, tag 16, data 512 (ready out)
 rd_*             in    --    valid, id 8, addr 30, tag 16 (ready out)

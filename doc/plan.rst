@@ -181,9 +181,9 @@ of roots found in positions 0 to 81 differs from deg(Lambda). Otherwise roots
 in positions 0 to 79 are corrected, and a root at 80 or 81 is a tag mismatch.
 The stored tag returned is the requested tag xor the error values at 80 and 81.
 An uncorrectable line is returned as read with the requested tag. A tag
-mismatch on top of a failed device is ten errors and is uncorrectable. The
-status bits and their combinations are in the interface specification, section
-Read status. With ``CTRL.ECC_ENABLE`` at 0, every line takes the clean path and
+mismatch on top of a failed device is nine or ten errors and is
+uncorrectable. The status bits and their combinations are in the interface
+specification, section Read status. With ``CTRL.ECC_ENABLE`` at 0, every line takes the clean path and
 is returned as read with status UNCHECKED.
 
 Data slice
@@ -297,12 +297,15 @@ on. Cycle 0 is the cycle of the transfer named in each row.
      - ``wr_ready``, ``rd_ready``, ``wpull_ready`` and ``rdata_ready`` are
        driven from flops.
    * - Command FIFO
-     - Four entries. ``wr_ready`` and ``rd_ready`` stay high only while two
-       more commands fit after those already taken.
+     - Four entries behind the command output register. ``wr_ready`` and
+       ``rd_ready`` stay high only while two more commands fit after those
+       already taken.
    * - Write pull
      - A pull in cycle 0 gives beat 0 on ``wdata`` in cycle 7 and beat 1 in
-       cycle 8, with ``wdata_ready`` high. The slice queues four pulls, and the memory side must keep
-       four outstanding to reach one line every two cycles.
+       cycle 8, with ``wdata_ready`` high. The slice takes up to seven pulls
+       before ``wpull_ready`` falls. The memory side must keep five
+       outstanding, each until its beat 1 has been transferred, to reach one
+       line every two cycles.
    * - ``rdata_ready``
      - High in the next cycle only if Q + U + L <= 7. Q is
        ``queue_count`` of ``kes``, U the lines whose last beat was taken and
@@ -314,7 +317,8 @@ on. Cycle 0 is the cycle of the transfer named in each row.
      - One pulse for each status bit set, in the cycle after the line's
        status write. Clean and unchecked lines give none.
    * - ``idle``
-     - Falls in the cycle after a request transfer.
+     - Falls in the cycle after a request transfer. Rises in the second cycle
+       after the transfer that leaves the slice holding nothing.
 
 Pipeline
 ~~~~~~~~
@@ -406,7 +410,8 @@ Failed device
 
 With a failed device every read takes the correction path. The slice smoke test
 reads 64 such lines back to back and counts the cycles from the first read to
-idle, the first line's latency included.
+idle, the first line's latency included (seed 1, ``CHIEN_POSITIONS`` as in the
+first column).
 
 .. list-table:: Failed device on every line
    :header-rows: 1
@@ -423,12 +428,17 @@ idle, the first line's latency included.
      - 1,066 cycles
      - About 16.7
      - About 3.8 GB/s
+   * - 20
+     - 1,062 cycles
+     - About 16.6
+     - About 3.9 GB/s
 
-Both rates are below the one line every 16 cycles that ``kes`` gives on its
-own, and the gap is wider at 8 positions, so ``CHIEN_POSITIONS`` changes the
-degraded rate as well as the latency. This is the design's degraded rate, not a
-fault. While the FIFO is full, ``rdata_ready`` holds the memory side, and new
-reads wait for read-queue slots. Writes keep their own path.
+Every rate is below the one line every 16 cycles that ``kes`` gives on its
+own, and the gap narrows as the positions increase, so ``CHIEN_POSITIONS``
+changes the degraded rate as well as the latency. This is the design's
+degraded rate, not a fault. While the FIFO is full, ``rdata_ready`` holds the
+memory side, and new reads wait for read-queue slots. Writes keep their own
+path.
 
 Top
 ---
@@ -524,10 +534,16 @@ over 255 lines, and the goal is 32.0. It reads 32.00 in the run record of the
 top's response path. The slice smoke test also moves 256 lines in 510 cycles
 in each direction, 32.0 GB/s.
 
-The host ports move one line a cycle in each direction, 64 GB/s. The top smoke
-test measures 1.00 write a cycle with writes only and 0.97 response a cycle
-with reads only. At the peak workload (four subchannels at 25.6 GB/s, half
-reads) each direction carries 51.2 GB/s, 80% of its port.
+The host ports move one line a cycle in each direction (64 GB/s) while
+consecutive requests go to different slices, as with writes to the slices in
+turn. A request that its slice can't yet take holds its channel, and a slice
+takes one write every two cycles while its write queue serves pulls, so
+writes to slices drawn at random arrive at less than one a cycle. The top
+smoke test, whose stand-in slices can take a write in every cycle, measures
+1.00 write a cycle
+with writes only and 0.97 response a cycle with reads only. At the peak
+workload (four subchannels at 25.6 GB/s, half reads) each direction carries
+51.2 GB/s, 80% of its port.
 
 Clocks
 ------
@@ -825,14 +841,16 @@ the slices included, and drops the requests in flight without a completion or
 a response. The memory side is reset by the same signal, and no beat of a
 command from before the reset arrives after it. The registers keep their
 values. The ``clk_core`` copies of the control bits take their reset values
-during the reset and the register values within four cycles after it.
+during the reset. They act with the register values at the fifth rising edge
+of ``clk_core`` after the pin rises, and slice reset reaches the slice's
+``rst_n`` at the sixth.
 
 ``rst_csr_n`` alone returns the registers to their reset values (quiesce set,
-every slice isolated, no slice reset, ECC enabled). The core domain and the
-slices keep their state and traffic pauses without loss. You resume it by
-clearing ``CTRL.ISOLATE`` and then ``CTRL.QUIESCE``. Because
-``CTRL.SLICE_RESET`` resets to 0, a register-port reset never clears a running
-slice. Set it only when the slices' rail has been off.
+every slice isolated, no slice reset, ECC enabled). The core domain keeps its
+state, and so do the slices while their rail is up. Traffic pauses without
+loss, and you resume it by clearing ``CTRL.ISOLATE`` and then
+``CTRL.QUIESCE``. ``CTRL.SLICE_RESET`` resets to 0 so that a register-port
+reset never clears a running slice.
 
 In either case no port is ready while the logic behind it is in reset, and the
 exact behaviour at the ports is in the interface specification, section Resets.
@@ -842,13 +860,17 @@ isolate and slice reset for every slice, and only then let the rail drop. A
 slice reports idle only when quiesce has taken effect in ``clk_core``,
 ``request_dist`` holds no accepted request for it and the slice itself holds
 nothing. Every write completed before quiesce is then in memory and every
-accepted read has been returned.
+accepted read has left the slices.
 
-To bring VDDS back, you let the rail come up with isolate and slice reset
-still set. The slice clocks run while the slices are held in reset, and after
-at least 16 cycles of ``clk_core`` you clear slice reset, then isolate, then
-quiesce. The register-level steps are in the interface specification, section
-Power-down and power-up.
+To bring VDDS back, you set isolate and slice reset for every slice and then
+let the rail come up. The slice clocks run while the slices are held in reset,
+and after at least 16 cycles of ``clk_core`` you clear slice reset, then
+isolate, then quiesce. The bits are set again although the power-down left
+them set, because a register-port reset while the rail is off returns slice
+reset to 0 and releases ``rst_n`` with the slice clocks stopped. No slice
+would then see a reset, and each would run from its power-up state once
+isolate is cleared. The register-level steps are in the interface
+specification, section Power-down and power-up.
 
 Floorplan
 ---------
