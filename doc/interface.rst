@@ -250,7 +250,7 @@ Requests that meet
    * - A register access during a core reset
      - Completes normally. Control registers keep their values. Counters read their last copied value, or 0 after a register reset or while a clear of their slice is in flight (section "Counter clear").
    * - Isolate set in mid-traffic
-     - Every handshake with that slice stops on both sides; its state is kept while the rail is up, and the traffic continues without loss once isolate is cleared. Requests for that slice wait at the host port and block the channel.
+     - Every handshake with that slice stops on both sides, but for a command or write beat that the block offers on ``memN_cmd`` or ``memN_wdata`` when isolation acts. That offer stays, with its payload, until the memory side takes it, and only then does its channel close. Beat 1 of a line may then wait until isolate is cleared. The slice keeps its state while the rail is up, and the traffic continues without loss once isolate is cleared. Requests for that slice wait at the host port and block the channel.
 
 Response order has one bound. A slice drains its ready lines in round-robin
 order of their read-queue slots, each bank of the response buffer returns its
@@ -292,7 +292,9 @@ Address Name                Bits Description                             Reset
 
 Only the ``clk_core`` copies of the control bits act. Each bit is
 synchronised into ``clk_core`` and takes effect there within four cycles of
-``clk_core`` after the write is acknowledged.
+``clk_core`` after the write is acknowledged. A memory-side command or write
+beat that is offered when ISOLATE takes effect closes its channel later, at
+its transfer.
 
 A line is checked or unchecked as a whole, by the value of ECC_ENABLE in
 effect when its syndrome is tested.

@@ -482,13 +482,16 @@ Top
        and not ``test_mode``, and an AND2 with the same enable on each valid
        and ready that the top drives into the slice. Each group of 32 clamps,
        and the handshake gates of each side, take isolate from their own copy
-       flop.
+       flop. The command and write data channels have open flops in place of
+       copies, which stay set while the channel offers a transfer that its
+       ready holds, and the event outputs pass while either is set.
    * - ``slice_clock``
      - The isolate and slice-reset synchronisers of each slice, one copy flop
        of each synchronised bit and of ECC enable for each slice, and one ICG
-       for each slice. The ICG is enabled when the slice is not isolated, when
-       its slice reset is held or while the core is in reset, with its test
-       enable on ``scan_en``. The slice's ``rst_n`` comes from a flop beside
+       for each slice. The ICG is enabled when the slice is not isolated,
+       while a memory-side channel of the slice is open, when its slice reset
+       is held or while the core is in reset, with its test enable on
+       ``scan_en``. The slice's ``rst_n`` comes from a flop beside
        it.
    * - ``reset_sync``
      - One reset synchroniser for each clock, asynchronous assertion and
@@ -502,12 +505,14 @@ The valid of an isolated slice is held low by its clamps, so its requests wait
 in ``request_dist``. The memory side of a slice connects to its ``memN_`` ports
 through the clamps and port buffers only, with no flop in the top.
 
-Each copy of isolate is exactly one flop after its synchroniser and resets to
-the isolated state, so the clamps and the slice clock switch at the same edge.
+Each copy of isolate, and each open flop, is exactly one flop after its
+synchroniser and resets to the isolated state, so the clamps and the slice
+clock switch at the same edge.
 The copies let each clamp group and each clock gate be placed beside its slice
 while ``csr`` stays whole at the west end. A write to CTRL therefore acts at the
 third ``clk_core`` edge after the acknowledge for quiesce (the host readies),
-isolate (clamps and clock gate) and ECC enable (the slice pin). Slice reset
+isolate (clamps and clock gate, or the transfer of a command or write beat
+offered then) and ECC enable (the slice pin). Slice reset
 switches the clock gate at the third edge and the slice's ``rst_n`` at the
 fourth. The interface specification allows four.
 
@@ -822,8 +827,23 @@ read 0 at the top, except ``idle``, which reads 1. The top also holds every
 valid and ready that it drives into that slice low, so that no handshake is
 completed on one side only.
 
+The command and write data channels are the exception. A command or write
+beat that the slice offers to the memory side when isolation acts must stay
+offered until its transfer (interface specification, section Requests that
+meet). Each of these channels therefore has open flops in place of isolate
+copies. An open flop follows not isolate, and stays set while its channel's
+valid is high and its ready low. Its channel's clamps, the matching ready into
+the slice and the slice clock stay open while it is set, so the slice sees the
+transfer, and the flop clears at that edge. The other channels and readies are
+clamped at once. While the slice clock runs, the event outputs pass too, so
+that a line decoded in that time is counted. An event of the last clocked
+cycle stays on its flop and is counted when isolate is cleared. A closed
+channel's flop reads no slice output, so unknown outputs of a slice with its
+rail off reach no always-on state. In the power-down sequence nothing is
+offered once IDLE reads 1111, so every channel closes at once.
+
 Isolation is loss-free while the rail is up. The slice keeps its state, every
-handshake with it stops on both sides, and traffic continues when isolate is
+handshake with it stops on both sides once its offers are taken, and traffic continues when isolate is
 cleared. A four-state simulation of the final netlist drives every slice
 output unknown after isolation and shows that no top output and no always-on
 state becomes unknown.

@@ -76,7 +76,7 @@ proc sink_group {level inst} {
             return [expr {[string match u_slice_clock/* $name] ? "slice clock gates" : "other clock gates"}]
         }
         if {[dict exists $::host_registers $name]} { return "host port registers" }
-        if {[string match u_clamps*/south_copy* $name]} { return "south band clamp copies" }
+        if {[string match u_clamps*/south_* $name]} { return "south band clamp copies" }
         if {[regexp {^(u_request_dist|u_response_merge|u_csr)/} $name]} { return "north band registers" }
         return "other registers"
     }

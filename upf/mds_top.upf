@@ -30,8 +30,9 @@ add_power_state PD_SLICE -state RUN {-logic_expr {SS_SLICE == ON}} \
                          -state DOWN {-logic_expr {SS_SLICE == OFF}}
 
 # Isolation. Every slice output is clamped in PD_TOP by an ordinary AND or OR gate that the RTL
-# instantiates (u_clamps0 to u_clamps3, enabled by the core-clock copy of the isolate bit while
-# test_mode is low), because the kit has no isolation cell. No tool may insert another.
+# instantiates (u_clamps0 to u_clamps3, enabled by the core-clock copy of the isolate bit, or on the
+# command and write data channels by their open flops, while test_mode is low), because the kit has
+# no isolation cell. No tool may insert another.
 set_isolation slice_outputs -domain PD_SLICE -applies_to outputs -no_isolation
 
 # The slice inputs are driven from PD_TOP, which stays on, and need no isolation

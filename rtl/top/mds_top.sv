@@ -243,6 +243,7 @@ module mds_top (
   // Slice clocks and resets
   logic [3:0] slice_clk;
   logic [3:0] slice_rst_n;
+  logic [3:0] channel_open;
 
   slice_clock u_slice_clock (
     .clk_core         (clk_core),
@@ -251,6 +252,7 @@ module mds_top (
     .isolate_csr      (isolate_csr),
     .slice_reset_csr  (slice_reset_csr),
     .ecc_enable       (ecc_enable),
+    .channel_open     (channel_open),
     .isolate          (isolate),
     .slice_ecc_enable (slice_ecc_enable),
     .slice_clk        (slice_clk),
@@ -351,7 +353,8 @@ module mds_top (
     .slice_cmd_ready        (slice_cmd_ready[0]),
     .slice_wpull_valid      (slice_wpull_valid[0]),
     .slice_wdata_ready      (slice_wdata_ready[0]),
-    .slice_rdata_valid      (slice_rdata_valid[0])
+    .slice_rdata_valid      (slice_rdata_valid[0]),
+    .channel_open           (channel_open[0])
   );
 
   mds_slice u_slice0 (
@@ -465,7 +468,8 @@ module mds_top (
     .slice_cmd_ready        (slice_cmd_ready[1]),
     .slice_wpull_valid      (slice_wpull_valid[1]),
     .slice_wdata_ready      (slice_wdata_ready[1]),
-    .slice_rdata_valid      (slice_rdata_valid[1])
+    .slice_rdata_valid      (slice_rdata_valid[1]),
+    .channel_open           (channel_open[1])
   );
 
   mds_slice u_slice1 (
@@ -579,7 +583,8 @@ module mds_top (
     .slice_cmd_ready        (slice_cmd_ready[2]),
     .slice_wpull_valid      (slice_wpull_valid[2]),
     .slice_wdata_ready      (slice_wdata_ready[2]),
-    .slice_rdata_valid      (slice_rdata_valid[2])
+    .slice_rdata_valid      (slice_rdata_valid[2]),
+    .channel_open           (channel_open[2])
   );
 
   mds_slice u_slice2 (
@@ -693,7 +698,8 @@ module mds_top (
     .slice_cmd_ready        (slice_cmd_ready[3]),
     .slice_wpull_valid      (slice_wpull_valid[3]),
     .slice_wdata_ready      (slice_wdata_ready[3]),
-    .slice_rdata_valid      (slice_rdata_valid[3])
+    .slice_rdata_valid      (slice_rdata_valid[3]),
+    .channel_open           (channel_open[3])
   );
 
   mds_slice u_slice3 (

@@ -7,6 +7,7 @@ module slice_clock (
   input  logic [3:0] isolate_csr,
   input  logic [3:0] slice_reset_csr,
   input  logic       ecc_enable,
+  input  logic [3:0] channel_open,
   output logic [3:0] isolate,
   output logic [3:0] slice_ecc_enable,
   output logic [3:0] slice_clk,
@@ -56,8 +57,9 @@ module slice_clock (
     slice_rst_n <= ~(slice_reset_copy | {4{rst}});
   end
 
-  // Keep the clock running while a slice is in reset, so that its synchronous reset takes effect
-  assign enable = ~isolate_copy | slice_reset_copy | ~slice_rst_n | {4{rst}};
+  // Keep the clock running while a slice is in reset, so that its synchronous reset takes effect, and
+  // while an isolated slice still offers a command or write beat, so that it sees the transfer
+  assign enable = ~isolate_copy | channel_open | slice_reset_copy | ~slice_rst_n | {4{rst}};
 
   // Gate each slice clock
   for (genvar k = 0; k < 4; k++) begin : g_slice
