@@ -986,13 +986,17 @@ host-side registers in its north part under their pins, ``request_dist``,
 ``csr`` at its west end, the four banks of ``response_merge`` along its south
 edge and the drain-side clamps beside each slice.
 
-Each bank stands 4 um above its slice. Its two 64x256 face each other across a
+Each bank stands 16 um above its slice. Its two 64x256 face each other across a
 24 um channel that holds the bank's registers and lies over the slice's drain
 pins (101.7 to 142.9 um from the slice's west edge). The 64x28 stands on the
 east 64x256 with its pins facing the channel's top, and all three are turned
 so that their read pins face north, towards the host-side registers. The drain
 therefore rises straight into the channel, and only the response bus and the
-broadcasts cross a bank.
+broadcasts cross a bank. The router takes the broadcasts to the far slices
+along the band's south edge, where a bank leaves them M6 alone, so the strip
+of 16 um below the banks keeps M2, M4 and M6 free for them. With the banks
+4 um above their slices the top's global route overflowed by 819 tracks at
+that edge, and with 16 um by the figure in the run record "Top routing gate".
 
 The band's height comes from the track count at its worst cut. With each bank
 above its slice, a cut through a bank carries the write broadcast (568 nets),

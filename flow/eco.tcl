@@ -69,6 +69,7 @@ proc stronger_cell {master} {
 # them. Used where the level takes no timing repair on the routed design: a full design repair there
 # resized 1,275 cells and buffered 1,340 nets for three pins over the limit, and missed setup by
 # 136 ps after routing again (flow run top-48).
+set slew_buffer BUFx4_ASAP7_75t_R
 proc strengthen_slew_drivers {extra_steps} {
     set drivers {}
     for {set round 1} {$round <= 6} {incr round} {
@@ -77,6 +78,20 @@ proc strengthen_slew_drivers {extra_steps} {
             set net [get_nets -of_objects [get_pins $name]]
             foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
                 set cell [get_cells -of_objects $driver]
+
+                # Buffer the net of a cell that must keep its master, such as an isolation clamp
+                set inst [$::block findInst [get_full_name $cell]]
+                if {[$inst isDoNotTouch]} {
+                    set loads [get_pins -of_objects $net -filter "direction==input"]
+                    set origin [$inst getLocation]
+                    set micron [$::block getDbUnitsPerMicron]
+                    set location [list [expr {[lindex $origin 0] / double($micron)}] [expr {[lindex $origin 1] / double($micron)}]]
+                    insert_buffer -buffer_cell $::slew_buffer -load_pins $loads -location $location \
+                        -buffer_name slew_buffer -net_name slew_net
+                    puts "eco: [get_full_name $net] of the kept [get_full_name $cell] buffered for $name"
+                    incr stronger
+                    continue
+                }
                 dict set drivers [get_full_name $cell] 1
                 set master [get_property $cell ref_name]
                 set next [stronger_cell $master]
@@ -219,6 +234,27 @@ if {$repair} {
     repair_design
 } elseif {$slews > 0} {
     strengthen_slew_drivers [expr {[info exists eco_slew_steps] ? $eco_slew_steps : 0}]
+}
+
+# Mend the hold misses left on the extracted wires with one delay buffer at each failing endpoint,
+# where the level takes no timing repair here. The router's hold repair buffers far beyond the
+# failing paths. The margin covers the difference to the sign-off's extraction.
+if {!$repair && [info exists eco_hold_margin] && [sta::worst_slack_cmd min] < 0} {
+    set count 0
+    foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 100 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set pin [get_full_name [get_property $path endpoint]]
+        set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+        if {$setup < $eco_hold_setup_room} {
+            error "eco: hold misses at $pin with [format %.1f $setup] ps of setup slack, too little for a delay buffer"
+        }
+        puts "eco: hold [format %.1f [get_property $path slack]] ps at $pin, one delay buffer added"
+        insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_pins $pin] \
+            -buffer_name hold_endpoint -net_name hold_endpoint_net
+        incr count
+    }
+    estimate_parasitics -placement
+    puts "eco: $count delay buffers at hold endpoints, worst hold now [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 }
 detailed_placement
 check_placement -verbose

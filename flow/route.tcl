@@ -121,6 +121,13 @@ puts $summary "route_violations $violations"
 puts $summary "route_antennas $antennas"
 close $summary
 
+# Stop on any violation that the router leaves, because the sign-off counts each one. The routed
+# database is kept beside the stage for a look at them.
+if {$violations > 0} {
+    write_db $::env(LEVEL_DIR)/5_route_violations.odb
+    error "detailed route: the router left $violations violations, listed in $violations_file"
+}
+
 # Extract the routed wires and time on them
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [file rootname $::env(STAGE_OUT)].spef

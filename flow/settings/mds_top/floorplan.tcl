@@ -23,10 +23,12 @@ set csr_cells {^u_csr/}
 set host_response_bits 540
 set band_track_share 0.6
 
-# Macros: instances found by master and a regular expression on the name. Each bank stands 4 um
-# above its slice, its two 64x256 facing a channel that holds the bank's registers.
+# Macros: instances found by master and a regular expression on the name. Each bank's two 64x256
+# face a channel that holds the bank's registers. The banks stand 16 um above their slices, so that
+# the write and read request buses on their way to the far slices pass below them on M2, M4 and M6,
+# where over the SRAMs only M6 is free. The gap also puts an M8 strap of each rail over every 64x28.
 set macro_halo 2.0
-set bank_gap 4.0
+set bank_gap 16.0
 set bank_channel 24.0
 set slice_block mds_slice
 set slices {mds_slice {^u_slice\d$}}

@@ -1,10 +1,12 @@
 # Top settings: routing
 
-# Routing. The first full pass routes the top however its global route ends, so that every class
-# of miss is seen at sign-off; the usual limits are 200 tracks and -50 ps.
+# Routing. The usual limits are 200 tracks and -50 ps, which the slice keeps. The top's global route
+# overflows by 240 tracks, on the request buses to the far slices where they pass below the banks and
+# at the banks' channels, so its limit stands just above that figure and is listed as a miss (run
+# record "Top routing gate"). The detailed router must still leave no violation.
 set detail_route_threads 8
-set route_overflow_limit 5000
-set route_setup_limit -500
+set route_overflow_limit 250
+set route_setup_limit -50
 set route_end_iteration 64
 
 # Routed repair: none. Each repair on the extracted wires resized cells across the crowded north band
@@ -39,3 +41,9 @@ set hold_recovery_port_room 30
 # it, and this many steps more: the sign-off read 336 ps on a pin where the flow read 320 (flow run
 # top-47)
 set eco_slew_steps 1
+
+# Hold misses left on the routed design get one delay buffer at the endpoint, where the paths into
+# it keep this much setup slack (ps)
+set eco_hold_margin 0
+set eco_hold_setup_room 100
+set eco_hold_buffer BUFx2_ASAP7_75t_R
