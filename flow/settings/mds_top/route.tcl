@@ -1,11 +1,11 @@
 # Top settings: routing
 
 # Routing. The usual limits are 200 tracks and -50 ps, which the slice keeps. The top's global route
-# overflows by 240 tracks, on the request buses to the far slices where they pass below the banks and
+# overflows by 209 tracks, on the request buses to the far slices where they pass below the banks and
 # at the banks' channels, so its limit stands just above that figure and is listed as a miss (run
 # record "Top routing gate"). The detailed router must still leave no violation.
 set detail_route_threads 8
-set route_overflow_limit 250
+set route_overflow_limit 220
 set route_setup_limit -50
 set route_end_iteration 64
 
