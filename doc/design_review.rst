@@ -359,6 +359,32 @@ in ``tests/top`` runs the top with a stand-in for each slice.
      - The ``[frozen]`` clock-tree and rerouted-net figures and the
        sign-off of the ECO's configuration at SS and FF in every mode; port
        skew beside release 1.3's 40.8 ps.
+   * - DR-26
+     - High
+     - The memory side holds ``mem2_cmd_ready`` low while slice 2 offers a
+       read command, and software sets ISOLATE bit 2 (or pulses ``rst_csr_n``
+       alone). Three ``clk_core`` edges after the acknowledge the clamps take
+       ``mem2_cmd_valid`` and its payload to 0 and the slice clock stops, so
+       the offer is withdrawn before its transfer and offered again after
+       isolate is cleared. The same holds for a write beat.
+     - The command and write data channels close at their transfer: open
+       flops in ``iso_clamps`` keep the channel's clamps, its ready into the
+       slice and the slice clock open while its valid waits for its ready,
+       and read no slice output once closed. The event outputs pass while the
+       clock runs.
+     - Bench run ``isolate_hold`` and the bench's valid/ready check on every
+       ``memN_cmd`` and ``memN_wdata`` channel in every run; the isolation
+       four-state simulation of the final netlist.
+   * - DR-27
+     - High
+     - ``rst_csr_n`` pulsed while the slices' rail is off returns SLICE_RESET
+       to 0000, so the slice clocks stop with ``rst_n`` released. The rail
+       then comes up with no slice reset, and each slice runs from its
+       power-up state once isolate is cleared.
+     - The power-up sequence sets ISOLATE and SLICE_RESET itself before the
+       rail comes up.
+     - Specification only (interface specification, section Power-down and
+       power-up). No bench run switches the rail.
 
 Smaller points were fixed in the plan as well. Only the ``clk_core`` copies of
 isolate drive the clamps, gates and handshakes. The status is 4 bits at both
