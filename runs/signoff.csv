@@ -19,19 +19,19 @@ mds_top,bench_cycles,7025
 mds_top,bench_peak_end_ns,2445
 mds_top,bench_peak_start_ns,445
 mds_top,bench_slice_gbps,32
-mds_top,cell_area_um2,6936.77
+mds_top,cell_area_um2,7382.96
 mds_top,core_area_um2,205577
 mds_top,die_area_um2,207703
-mds_top,excepted_endpoints,1272
+mds_top,excepted_endpoints,2472
 mds_top,exceptions,30
-mds_top,hold_slack_ns,0.00295
+mds_top,hold_slack_ns,0.007006
 mds_top,max_delays_ns,1
 mds_top,period_ns,1
-mds_top,power_mw,317.198
-mds_top,setup_slack_ns,0.063941
-mds_top,synth_cells,30520
-mds_top,timed_endpoints,70980
-mds_top,wire_length_um,1.3146e+06
+mds_top,power_mw,315.68
+mds_top,setup_slack_ns,0.03764
+mds_top,synth_cells,32141
+mds_top,timed_endpoints,71166
+mds_top,wire_length_um,1.15712e+06
 mds_top_counter_clear,bench_cycles,7025
 mds_top_counter_clear,bench_peak_end_ns,2445
 mds_top_counter_clear,bench_peak_start_ns,445

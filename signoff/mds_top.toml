@@ -34,7 +34,7 @@ lib = { slow = "build/mds_slice/mds_slice_ss.lib", typical = "build/mds_slice/md
 [[allow]]
 what = "unread_input"
 names = ["csr_wdata"]
-reason = "the control register takes bits 0, 1 and 4 to 11 of a write; the other bits are reserved and read as 0"
+reason = "the control register takes bits 0, 1 and 4 to 11 of a write and COUNTER_CLEAR bits 0 to 3; the other bits are reserved and read as 0"
 
 # Control bits into clk_core, idle and the counter request into clk_csr, each through two flops
 [[crossing]]
@@ -61,6 +61,20 @@ scheme = "qualified"
 from = ["u_csr.holding"]
 to = ["u_csr.shadow"]
 reason = "held data; the shadow registers load only on the synchronised acknowledge of the toggle handshake"
+
+# The counter clear rides the counters' toggle handshake: the clear mask and the answered request
+# are held across it like the counts
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.clear_sent"]
+to = ["u_csr.counter"]
+reason = "held data; the counters take the clear mask only at the capture that the synchronised request of the toggle handshake starts, and the mask changes only at the copy after that capture"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.holding_ack"]
+to = ["u_csr.clear_sent", "u_csr.clear_landing"]
+reason = "held data; loaded with the counts at the capture and read only at the copy that the synchronised acknowledge starts"
 
 [[mode]]
 name = "func"
