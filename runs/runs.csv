@@ -114,3 +114,16 @@ top-48,mds_top,signoff,63.9,0.0,3.0,2086,0,,2026-12-23,release 1.4 second build:
 eco-1,mds_top,signoff,63.9,0.0,2.9,,0,6951.9,2026-12-23,release 1.4 second build: the ECO's top in the same make signoff (eco_3): SIGNOFF PASS (31 passed); same final DEF and GDS as eco-1; own checks on both tops pass
 eco-1,mds_top,signoff,63.9,0.0,2.9,,0,6951.9,2026-12-23,release 1.4: signoff run --release on the ECO's configuration of the second build: SIGNOFF PASS (32 passed; record 19 of 19; goals 5 of 5; frozen 7 of 7)
 slice-12,mds_slice,signoff,53.7,0.0,9.4,,0,,2026-12-23,release 1.4: signoff run --release on the slice's configuration of the second build: SIGNOFF PASS (29 passed; record 18 of 18)
+top-54,mds_top,route,31.6,0.0,7.5,819,0,145023,2026-12-23,RTL with the isolation mend and the counter-clear register; banks 4 um above their slices; overflow 555 tracks on M6 at bank 0 and bank 2 from the write broadcast to the far slices; clock groups about 356 ps at FF; not adopted (run record Top routing gate)
+top-55,mds_top,floorplan,,,,,,,2026-12-23,as top-54 with the banks 10 um above their slices: the grid stage stopped (no M8 strap over bank 0's 64x28)
+top-56,mds_top,floorplan,,,,,,,2026-12-23,as top-55 with 12 um: the grid stage stopped the same way
+top-57,mds_top,route,46.7,0.0,3.7,516,4,144481,2026-12-23,as top-54 with 14 um at 4 threads: 516 tracks and 4 router violations; not adopted
+top-58,mds_top,route,38.7,0.0,5.1,240,0,145023,2026-12-23,as top-54 with 16 um at 4 threads: 240 tracks; adopted
+top-59,mds_top,eco,61.5,0.0,2.7,240,0,145023,2026-12-23,bank gap 16 um at 8 threads (85ebc7a): same 240 tracks as top-58; routed stage buffered one kept clamp's net for slew and mended one hold endpoint (-1.0 to +2.7 ps at FF) with a delay buffer
+top-60,mds_top,eco,48.2,0.0,6.4,209,0,144856,2026-12-23,as top-59 with three tag straps of each net between the core's M5 straps over the 64x28s (29444f6) for the drop of 2.016% on VDD that the sign-off read on top-59 at the 64x28s; same bump map
+top-59,mds_top,signoff,63.0,0.0,4.0,240,0,,2026-12-23,partial sign-off top_17 on the development build (--only slack electrical clocks ir): slack electrical and clocks pass; ir fails with VDD 2.016% at bank 3's 64x28 (14.1 mV) and VSS 2.00%
+top-60,mds_top,signoff,37.6,0.0,7.0,209,0,,2026-12-23,partial sign-off top_18 on the trial tree (--only ir slack electrical clocks): ir passes with VDD 1.85% and VSS 1.86%; slack and electrical pass
+slice-12,mds_slice,signoff,53.7,0.0,9.4,,0,,2026-12-23,release 1.5 first build: make signoff on a clean checkout of 0ef49e9 (slice_14): SIGNOFF PASS (28 passed)
+top-60,mds_top,signoff,37.6,0.0,7.0,209,0,7383.0,2026-12-23,release 1.5 first build of 0ef49e9 (top_19): SIGNOFF FAIL on crossings alone (two counter-clear crossings missing from the configuration); own checks pass (flat timing +37.1 ps setup at SS and +7.0 ps hold at FF)
+slice-12,mds_slice,signoff,53.7,0.0,9.4,,0,,2026-12-23,release 1.5: make signoff SIGNOFF_FLAGS=--release at 97c880e in the same checkout (slice_15): SIGNOFF PASS (29 passed; record 18 of 18)
+top-60,mds_top,signoff,37.6,0.0,7.0,209,0,7383.0,2026-12-23,release 1.5: same run (top_20): SIGNOFF PASS (31 passed; lock 2 of 2; record 19 of 19); own checks pass; 315.68 mW; drop VDD 1.853% VDDS 1.843% VSS 1.876%; port skew 32.9 ps; mean clock arrival 309.8 ps at FF; 9909 hold buffers
