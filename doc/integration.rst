@@ -10,20 +10,19 @@ keep-out at its south-east corner. The ports, registers, resets and power
 sequence are specified in Ortolan-MDS interfaces, and the floorplan and clocking
 in the Ortolan-MDS design specification.
 
-This is release 1.4: the slice of release 1.3, and release 1.3's top with the
-counter-clear ECO, which adds the register COUNTER_CLEAR (Ortolan-MDS
-interfaces, section "Counter clear"). The hand-off views of ``mds_top`` are the
-ECO's. Every level is signed off, and the figures below are from the runs of
-the release build (sign-off runs ``slice_13`` and ``eco_3``, run record
-"Release 1.4") unless a run of an earlier release is named.
+This is release 1.5: the slice of release 1.3, and a top laid out again from
+its RTL, which holds the register COUNTER_CLEAR (Ortolan-MDS interfaces,
+section "Counter clear") and keeps a memory-side offer through isolation until
+its transfer. Every level is signed off, and the figures below are from the
+runs of the release build (run record "Release 1.5") unless a run of an
+earlier release is named.
 
 Outline and pins
 ----------------
 
 The outline was frozen with the RTL. Figures are from the design
-specification's outlines, which the layouts of runs ``slice_13`` and ``eco_3``
-keep; the ECO's sign-off checks that it kept release 1.3's ports, pins, pin
-order, outline and placement.
+specification's outlines, which the layouts of the release build keep. The
+top's ports, pin sides and outline are those of release 1.3.
 
 ============= ====================== ==========================================
 Item          Value                  Note
@@ -122,10 +121,14 @@ Each slice output passes one kit AND2 in PD_TOP (an OR2 for ``idle``), enabled
 by the ``clk_core`` copy of that slice's isolate bit and not ``test_mode``.
 While a slice is isolated its outputs read 0 at the top and ``idle`` reads 1,
 and the top holds every valid and ready that it drives into the slice low, so
-no handshake completes on one side only. A four-state simulation of the final
-netlists, with every slice output unknown after isolation, shows no top output
-or always-on flop unknown (``make check-isolation-eco`` on the layouts of the
-release build, with all four slices and with slice 0 alone off).
+no handshake completes on one side only. A command or write beat that the
+slice offers to the memory side when isolation acts is the exception: its
+channel stays open, with the slice clock, until the memory side takes it
+(Ortolan-MDS interfaces, section Requests that meet). A four-state simulation
+of the final netlists, with every slice output unknown after isolation, shows
+no top output or always-on flop unknown (``make check-isolation`` on the
+layouts of the release build, with all four slices and with slice 0 alone
+off).
 
 The rail must follow the register steps given in Ortolan-MDS interfaces,
 section Power-down and power-up:
@@ -150,34 +153,32 @@ registers (specification, section "Clocks"); through each slice's clock gate
 it reaches the registers inside the slices. ``clk_csr`` (125 MHz,
 asynchronous to ``clk_core``) enters on the west edge and clocks the register
 block only. Both run at 10 ns in ``shift``. The figures are measured on the
-layouts of release 1.3 (flow runs ``slice-12`` and ``top-48``), in ps from the
-clock port, without derates: insertion delays by ``make clock-reports`` on the
-sign-off's extraction of ``top_13`` and ``slice_10``, the slices' registers as
-their clock pin's arrival plus the slice's own tree, and the mean arrival and
-port skew from the sign-off ``top_13``. The counter-clear ECO hangs 15 new
-registers on existing leaves of the register block and changes no other
-sink; the ECO's sign-off ``eco_3`` gives the same mean arrival and port skew of
-``clk_core``, and the ``clk_csr`` figures below are its own.
+layouts of the release build (flow runs ``slice-12`` and ``top-60``), in ps
+from the clock port, without derates: insertion delays by ``make
+clock-reports`` on the sign-off's extraction of the release run ``top_20``,
+the slices' registers as their clock pin's arrival plus the slice's own tree
+(``slice_10``), and the mean arrival and port skew from the sign-off
+``top_20``.
 
 ============ ======= ========================================= ===============
 Clock        Corner  Insertion delay                           Mean arrival,
                                                                port skew
 ============ ======= ========================================= ===============
-``clk_core`` SS      417 to 477 at the top's registers, 420 to 428.1; 1,881 port
-                     446 at the bank SRAMs, 232 to 259 at the  registers, 40.8
+``clk_core`` SS      440 to 503 at the top's registers, 456 to 461.1; 1,900 port
+                     476 at the bank SRAMs, 240 to 276 at the  registers, 32.9
                      slice pins and 169 to 191 more inside a   at most
-                     slice (about 401 to 449)
-``clk_core`` FF      284 to 317 at the top's registers, 282 to 291.6; 21.8
-                     300 at the SRAMs, 156 to 171 at the slice
+                     slice (about 409 to 467)
+``clk_core`` FF      300 to 332 at the top's registers, 304 to 309.8; 17.0
+                     315 at the SRAMs, 159 to 179 at the slice
                      pins and 113 to 132 more inside a slice
-                     (about 269 to 303)
-``clk_csr``  SS      not measured by sink                      95.8; 1.2
+                     (about 272 to 311)
+``clk_csr``  SS      not measured by sink                      99.7; 2.2
 ============ ======= ========================================= ===============
 
 Clock your registers on each interface at the block's mean arrival, about
-428 ps after the ``clk_core`` port at SS (689 ps in release 1.2), because the
-port budgets count from that mean. The latest port register at SS is a clamp
-copy, ``u_clamps3/north_copy[0]``, 40.8 ps after the mean.
+461 ps after the ``clk_core`` port at SS, because the port budgets count from
+that mean. The latest port register at SS is a clamp copy,
+``u_clamps0/north_copy[0]``, 32.9 ps after the mean.
 
 Slice timing model
 ------------------
@@ -263,17 +264,14 @@ Scan
 ----
 
 The block has 41 chains. The placement stage writes each level's chain order
-to ``scan_chains.txt`` beside its database, and the counter-clear ECO writes
-its own (``build/mds_top_counter_clear/scan_chains.txt``) after joining its
-15 registers to chains 0 and 8. Chain lengths are those of the ECO's top,
-release 1.3's plus one flop on chain 0 and 14 on chain 8. The netlist scan
-shift check on the ECO's layout in the release build (``make check-scan-eco``)
-shifted all 41 chains, 41,427 flops, in the order stitched.
+to ``scan_chains.txt`` beside its database. The netlist scan shift check on the
+release build (``make check-scan-mds_top``) shifted all 41 chains, 41,443
+flops, in the order stitched.
 
 =================== ============= ========== ================================
 Ports               Clock         Chains     Flops a chain
 =================== ============= ========== ================================
-``scan_in[0:7]``    ``clk_core``  8          988 to 993
+``scan_in[0:7]``    ``clk_core``  8          990 to 995
 ``scan_in[8]``      ``clk_csr``   1          281
 ``scan_in[9:40]``   ``clk_core``  32         1,038 or 1,039; chain i of slice
                                              k on port 9 + 8k + i
@@ -297,7 +295,7 @@ checkout takes both levels through layout, so it runs for hours.
 =============================== =============================================
 File                            Content
 =============================== =============================================
-``mds_top/mds_top.gds``         the ECO's top with the four slices and every cell
+``mds_top/mds_top.gds``         the top with the four slices and every cell
                                 merged; the SRAMs have no layout in the kit and
                                 stay empty
 ``mds_top/mds_top.v``           final netlist of the top, fill included
@@ -319,20 +317,18 @@ at every corner.
 Sign-off
 --------
 
-Release 1.4 passes the sign-off at every level in one ``make signoff`` on a
-clean checkout (runs ``slice_13``, ``top_16`` for release 1.3's top and
-``eco_3`` for the ECO's top), and under the release bars on the slice and the
-ECO's top, with the two rows ``hold_buffers_top`` and ``clock_latency_top`` of
+Release 1.5 passes the sign-off at every level, under the release bars, in
+one ``make signoff`` on a clean checkout (runs ``slice_15`` and ``top_20``),
+with the two rows ``hold_buffers_top`` and ``clock_latency_top`` of
 ``signoff/pending`` open as targets of release 1.3, not as sign-off limits.
-Flat timing of the ECO's top with the slice passes with +49.3 ps of setup at SS
-and +3.3 ps of hold at FF, so the output budgets need no margin beyond the
+Flat timing of the top with the slice passes with +37.1 ps of setup at SS and
++7.0 ps of hold at FF, so the output budgets need no margin beyond the
 specification's.
 
 The levels' drops add on VDDS and VSS. At peak the sum is 2.20% on VDDS
-(2.75% at 1.25 times peak) and 2.17% on VSS (2.71%), and VDD, which feeds the
-top alone, reads 1.86% (2.32%), all within the specification's 3% (``slice_13``
-and ``eco_3``; the ECO left release 1.3's drop unchanged). The run
-record "Static IR drop of both rails at both levels" gives each rail, and the
-drop maps.
+(2.75% at 1.25 times peak) and 2.20% on VSS (2.75%), and VDD, which feeds the
+top alone, reads 1.85% (2.32%), all within the specification's 3% (``slice_15``
+and ``top_20``). The run record "Static IR drop of both rails at both levels"
+gives each rail, and the drop maps of release 1.3.
 
 The hand-off has no abstract or timing model of ``mds_top`` itself.
