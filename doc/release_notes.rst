@@ -10,7 +10,8 @@ failed only the top's crossings check, for two entries missing from its
 configuration. Commit 97c880e adds them, and ``make signoff THREADS=8
 SIGNOFF_FLAGS=--release`` in the same checkout, with every flow stage up to
 date, passes both levels under the release bars (run record
-``runs/release_1_5.rst``). The top is laid out again from its RTL. The slice,
+``runs/release_1_5.rst``). A second clean build of 97c880e gave the same
+layouts and verdicts. The top is laid out again from its RTL. The slice,
 its layout and views, the outlines, the limits and the bump map are those of
 release 1.4.
 

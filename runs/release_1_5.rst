@@ -79,6 +79,21 @@ banks now stand 12 um higher, further from their slices' drains; this count
 was not analysed further. The clock groups of ``top-60`` sit about 20 ps
 later at FF than those of ``top-48``.
 
+Second clean build
+------------------
+
+A fresh clone of 97c880e beside the locked files, with nothing in ``build/``,
+ran ``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record`` from 23:05 to
+23:52::
+
+    SIGNOFF PASS mds_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mds_top: 30 passed; not applicable: frozen, antenna, faults, record
+    make signoff: slice 0, top 0, own checks 0
+
+Its runs are ``slice_16`` and ``top_21``. The final DEFs of both levels and
+the top's GDS are byte for byte those of the first build, and the record it
+wrote left ``runs/signoff.csv`` unchanged.
+
 Own checks
 ----------
 

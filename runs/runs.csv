@@ -127,3 +127,5 @@ slice-12,mds_slice,signoff,53.7,0.0,9.4,,0,,2026-12-23,release 1.5 first build: 
 top-60,mds_top,signoff,37.6,0.0,7.0,209,0,7383.0,2026-12-23,release 1.5 first build of 0ef49e9 (top_19): SIGNOFF FAIL on crossings alone (two counter-clear crossings missing from the configuration); own checks pass (flat timing +37.1 ps setup at SS and +7.0 ps hold at FF)
 slice-12,mds_slice,signoff,53.7,0.0,9.4,,0,,2026-12-23,release 1.5: make signoff SIGNOFF_FLAGS=--release at 97c880e in the same checkout (slice_15): SIGNOFF PASS (29 passed; record 18 of 18)
 top-60,mds_top,signoff,37.6,0.0,7.0,209,0,7383.0,2026-12-23,release 1.5: same run (top_20): SIGNOFF PASS (31 passed; lock 2 of 2; record 19 of 19); own checks pass; 315.68 mW; drop VDD 1.853% VDDS 1.843% VSS 1.876%; port skew 32.9 ps; mean clock arrival 309.8 ps at FF; 9909 hold buffers
+slice-12,mds_slice,signoff,53.7,0.0,9.4,,0,,2026-12-23,release 1.5 second build: make signoff SIGNOFF_FLAGS=--record on a fresh clone of 97c880e (slice_16): SIGNOFF PASS (28 passed); same final DEF as the first build
+top-60,mds_top,signoff,37.6,0.0,7.0,209,0,7383.0,2026-12-23,release 1.5 second build in the same run (top_21): SIGNOFF PASS (30 passed); own checks pass; same final DEF and GDS as the first build; record unchanged
