@@ -1178,15 +1178,18 @@ over them, with their stacks, blocked the M6 tracks that cross the banks.
 
 The drop analysis feeds each SRAM's current into its M4 bars at the macro's
 centre. A 64x28 draws 1.3 mA on 14.6 um, five times the current density of
-the band's cells, and only five core M5 straps of each net cross it. The ECO
-stage therefore adds two M5 straps of each net between each pair of core
-straps over every 64x28 (0.9 um apart in all), with vias to the bars of its
-net, stacks into the VDD M8 strap that crosses the macro and into a VSS M8
-strap over the macro's upper half, and routes again only the nets whose route
-guides cross the macros (``flow/tag_grid.tcl``). Placed in the grid stage or
-before routing, such straps changed the top's routes and its timing. With
-them the sign-off of release 1.2 reads 1.85% on VDD and 1.87% on VSS at peak
-(run ``top_12``, record "Top static drop").
+the band's cells, and only five core M5 straps of each net cross it. The grid
+stage therefore adds three M5 straps of each net between each pair of core
+straps over every 64x28 (``flow/grid.tcl`` with ``flow/tag_grid.tcl``,
+``tag_straps_between 3`` in the top's grid settings), so that the straps of
+each net stand 0.675 um apart over the macro and VSS's 0.192 um east of
+VDD's. Each new strap has vias to the bars of its net and stacks into the
+VDD M8 strap that crosses the macro or into a VSS M8 strap over the macro's
+upper half. No strap stands within 0.6 um of the macro's west edge, where its
+pins are. The four 64x28s get 123 straps and 1,423 vias in all. The
+placement, the clock tree and the routes are made around them. With them the
+sign-off ``top_20`` reads 1.853% on VDD (13 mV, at bank 3's 64x28),
+1.843% on VDDS and 1.876% on VSS (13.1 mV, at bank 1's 64x28) at peak.
 
 The drop of each part of the top's VDD path in the north band follows, as
 derived and as measured at the worst cell of release 1.0 (sign-off
@@ -1526,15 +1529,14 @@ planned), the ``kes`` iteration and the Forney division.
 Counter-clear ECO
 -----------------
 
-Release 1.4 adds COUNTER_CLEAR (interface specification, section "Counter
-clear") as a functional ECO on the routed top of release 1.3. The RTL, the
-flow, the constraints and the top's sign-off configuration of release 1.3
-stay as they are, so ``make`` still builds that top, and its final database
-is where the ECO starts. The change lives in ``eco/counter_clear``: a patch of
-the register block (``rtl/top/csr.sv``), a patch of the testbench, and the
-scripts that derive the gate-level patch and apply it to the layout. ``make``
-applies the patches to a copy of the sources in the build folder, and the
-ECO has its own sign-off configuration with the same limits.
+Release 1.4 added COUNTER_CLEAR (interface specification, section "Counter
+clear") as a functional ECO on the routed top of release 1.3. The RTL now
+holds the change, and ``make`` builds the top from it and runs no ECO step.
+The ECO's patches of the register block (``rtl/top/csr.sv``) and of the
+testbench, the scripts that derive the gate-level patch and apply it to the
+layout, and its sign-off configuration (``eco/counter_clear/signoff.toml``)
+stay in ``eco/counter_clear`` and run at commit 53cd4d4, which the
+subsections below describe.
 
 Logic
 ~~~~~
